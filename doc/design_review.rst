@@ -1,0 +1,171 @@
+Chehalis-GZC design review
+==========================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it. A second reading of the plan
+added cases S1 to S4. Each row gives the failing case, its severity, the fix
+now in the design, and the test or run that covers it. Testbench runs are
+named by their plusargs (``test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last hit before a marker writes pixel 0's first word at edge 3.
+       The readout reads it at edge 2, and clearing its valid bit then lets
+       the write set it again, so the next pass starts with old counts.
+     - serious
+     - Valid bits stay unchanged through the readout and are cleared with
+       the forwarding flag in the cycle the readout ends.
+     - ``test=errors`` (hits on pixel 0's words just before each marker and
+       the same bins first in the next pass)
+   * - R2
+     - With ``dscN_ready`` registered, a beat is lost when ready falls and
+       repeated when it rises.
+     - serious
+     - ``dscN_ready`` and ``res_tready`` drive their output registers' load
+       enable directly.
+     - ``test=ready`` (random ready on every lane and the result stream,
+       checked beat by beat)
+   * - R3
+     - With a fixed result order, a lane 3 marker 40 cycles late holds up
+       lanes 0 to 2 beyond the 300-cycle bound.
+     - serious
+     - Results leave in completion order, round robin, with ``res_tuser``
+       and ``res_tlast`` framing. Coarse gates never wait for the readout.
+     - ``test=skew`` (markers up to 100 cycles apart, bounds per lane)
+   * - R4
+     - The formatter takes lane 3's result for pixel m after the bin buffer
+       already holds pixel m+1, so interpolation reads the wrong bins.
+     - serious
+     - The finder's result register keeps each candidate's peak, neighbours
+       and ambient for a whole pixel time.
+     - ``test=workload`` (strong peaks in every lane, markers together,
+       ranges compared to the model)
+   * - R5
+     - A configuration change reaches the coarse gates and the zoom gates
+       of one frame from different configurations. A disabled block never
+       reaches a turnaround and so never starts.
+     - serious
+     - A next-frame copy taken at the frame's first final marker and a
+       current-frame copy switched when the frame's last result has left.
+       An enabled commit starts an idle block.
+     - ``test=zoom_counts`` (a change every frame), ``test=enable``
+   * - R6
+     - A reset of one domain alone breaks a toggle handshake, so the core
+       takes a cleared shadow or never receives one.
+     - serious
+     - A four-phase handshake idling at zero, a shadow-valid bit, a commit
+       only while the request stays high, and a core "configuration
+       wanted" level.
+     - ``test=core_reset``, ``test=ring_reset`` (after odd and even numbers
+       of loads)
+   * - R7
+     - Halos and flops were under-counted, so the first core size would
+       have run at about 60%.
+     - serious
+     - Halos counted in full and the outline fixed from the measured
+       netlist.
+     - Floorplan check (utilization of the free area)
+   * - R8
+     - The west channels cannot hold the lanes' cells.
+     - serious
+     - Channels run the full width, finders and generators extend east,
+       shared units in the middle band.
+     - Placement density map and global-route congestion
+   * - R9
+     - Rows, rails and via stacks of the grid landed in the keep-out.
+     - serious
+     - Rows cut before the grid, and the keep-out an obstruction on Metal1
+       to Metal5 for the grid and the router.
+     - Floorplan check (keep-out contents), seen to fail on a bad input
+   * - R10
+     - One lane takes exactly one hit per two cycles, so a window that opens
+       during fill reads below 2,000.
+     - serious
+     - The figure counts the block's total over a steady window of an even
+       number of cycles.
+     - ``test=workload`` (``FIGURE hits_per_kcycle``)
+   * - R11
+     - SRAM input hold times of 0.80 to 0.91 ns at the slow corner fail
+       against a flop's 0.4 ns clock-to-output.
+     - serious
+     - Bank bit masks tied high, SRAM clock pins planned 0.4 to 0.6 ns early,
+       hold buffers counted in the area.
+     - Hold at every corner after the clock tree (not yet run)
+   * - R12
+     - The first reads of a readout could meet the last hit's write slot,
+       leaving one cycle of margin on the 20-cycle bound.
+     - minor
+     - Readout reads take every free slot and forward from the pending
+       write.
+     - ``test=workload`` (``FIGURE turnaround_first_cycles``)
+   * - R13
+     - The logic budget left out derate and setup.
+     - minor
+     - Logic paths planned at 5.8 ns.
+     - Placed timing at the slow corner
+   * - R14
+     - Shifts right after a ring reset are lost in the release synchronizer.
+     - minor
+     - The first shift is defined as the third ``ring_clk`` edge after
+       ``ring_rst_n`` rises.
+     - ``test=ring_reset`` (shifts on the second and third edge)
+   * - R15
+     - A core reset mid-frame leaves the stream without a frame boundary.
+     - minor
+     - ``res_tuser`` marks every frame's first beat. A core reset cuts the
+       frame.
+     - ``test=core_reset``
+   * - R16
+     - A zoom pass count of three is undefined.
+     - minor
+     - Three acts as two and sets ``zoom_clamped``.
+     - ``test=zoom_counts``
+   * - R17
+     - Two lanes are always far from each store macro.
+     - minor
+     - Far paths to the store are pipelined with a full cycle each way.
+     - Placed timing at the slow corner
+   * - R18
+     - With the FIFO full, a lane's final readout stalls.
+     - minor
+     - No descriptor waits for the formatter. The longer closed port is
+       stated in the interface.
+     - ``test=stall`` (``res_tready`` low for 500 cycles at a frame end)
+   * - S1
+     - With no zoom passes, lanes 0 to 2 start frame F+1 while lane 3 still
+       reads out frame F, so the 128-beat packet mixes two frames.
+     - serious
+     - After a frame's last readout every port stays closed until the
+       frame's 128th result has transferred.
+     - ``test=skew`` (lane 3's marker 200 cycles late, packets checked)
+   * - S2
+     - After a core reset alone, a lane that still receives an old zoom
+       pass counts it as a coarse pass and stays one pass ahead for ever.
+     - serious
+     - Event kind 2 is a frame start. After start, and after every frame,
+       a lane discards events until it sees one.
+     - ``test=core_reset`` (front end not reset, stale events sent)
+   * - S3
+     - With results stalled, the next frame starts on the old
+       configuration, and its first result collides with a waiting one.
+     - serious
+     - Ports stay closed after the last readout until the frame's 128th
+       result has left, and the finders switch configuration before they
+       reopen.
+     - ``test=stall`` (stall with a configuration change)
+   * - S4
+     - A ``ring_load`` during a transfer is lost, or a load at the capture
+       edge commits a torn word.
+     - serious
+     - A load withdraws the request and keeps a transfer pending. The core
+       commits only if the request stays high for four more cycles after
+       the capture.
+     - ``test=ring_reset`` (loads during a transfer)
