@@ -36,13 +36,15 @@ What exists:
 - `rtl/`: the shared constants, the SRAM, clock-gate and synchronizer
   wrappers, and first versions of `gzc_bank_ctrl`, `gzc_hist_bank`,
   `gzc_desc_gen`, `gzc_desc_store`, `gzc_result_fmt`,
-  `gzc_frame_seq`, `gzc_ring`, `gzc_lane` and the top `chehalis_gzc`. None of these has been simulated as part of the top.
+  `gzc_frame_seq`, `gzc_ring`, `gzc_finder`, `gzc_lane` and the top
+  `chehalis_gzc`. None of these has been simulated as part of the top.
 - `tb/`: a first version of the self-checking top-level testbench. It
   has never been compiled against the design.
 - `flow/`: first OpenROAD-flow-scripts settings and constraints. They
   have never been run.
 
-What is missing: `gzc_finder`, `design.json`, the sign-off configuration
+The whole top, with `gzc_finder`, passes Verilator lint without errors, and
+`design.json` lists its files. What is missing: the sign-off configuration
 `signoff/chehalis_gzc.toml`, the floorplan, power grid and scan scripts,
 the macro-shape and floorplan checks, and every run. Because the design does
 not elaborate yet, no testbench run, synthesis or sign-off run has been made.
