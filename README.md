@@ -46,8 +46,8 @@ What exists:
 The whole top, with `gzc_finder`, passes Verilator lint without errors, and
 `design.json` lists its files. What is missing: the sign-off configuration
 `signoff/chehalis_gzc.toml`, the floorplan, power grid and scan scripts,
-the macro-shape and floorplan checks, and every run. Because the design does
-not elaborate yet, no testbench run, synthesis or sign-off run has been made.
+the macro-shape and floorplan checks, and every run. No testbench run,
+synthesis or sign-off run has been made.
 
 ## Tools
 
