@@ -1,12 +1,18 @@
 # Chehalis-GZC build
 
 PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/chehalis_gzc.toml
 
-.PHONY: test model-test vectors vectors-check
+.PHONY: test bench model-test vectors vectors-check macro-check macro-check-bad
 
-# Run every check that the design as it stands can pass
-test: model-test vectors-check
-	@echo "2 passed, 0 failed"
+# Run the checks that CI runs
+test: model-test vectors-check macro-check macro-check-bad bench
+	@echo "make test: every check passed"
+
+# Build and run the testbench through the sign-off command
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Check the reference model against hand-worked cases
 model-test:
@@ -19,3 +25,15 @@ vectors:
 # Check the committed vectors against their generator
 vectors-check:
 	$(PYTHON) model/gen_cases.py --check
+
+# Look for the withdrawn SRAM shape in the sources and the build
+macro-check:
+	$(PYTHON) scripts/check_macros.py
+
+# Show that the shape check fails on a netlist that uses the withdrawn shape
+macro-check-bad:
+	@if $(PYTHON) scripts/check_macros.py tests/cases/withdrawn_macro; then \
+	  echo "macro-check-bad: the check passed a netlist with the withdrawn shape"; exit 1; \
+	else \
+	  echo "macro-check-bad: the check failed on the bad input, as it must"; \
+	fi

@@ -1,0 +1,59 @@
+# Chehalis-GZC sign-off configuration
+
+include = "signoff/chehalis_gzc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/base/results/ihp-sg13g2/chehalis_gzc/base/1_synth.v"
+odb = "build/flow/base/results/ihp-sg13g2/chehalis_gzc/base/6_final.odb"
+gds = "build/flow/base/results/ihp-sg13g2/chehalis_gzc/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets assert asynchronously and are released through their own synchronizers"
+
+# Core to ring
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_ack", "u_ring.status_ack", "u_ring.cfg_wanted"]
+reason = "handshake acknowledges and the configuration-wanted level, each a single flop"
+
+# Ring to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_request", "u_ring.status_request"]
+reason = "handshake requests, each a single flop"
+
+# Shadow into the core
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+reason = "the shadow is held while the request is high, and the core loads it only on the synchronized request"
+
+# Status into the ring
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold"]
+reason = "the status snapshot is held while the acknowledge is high, and the ring loads it only on the synchronized acknowledge"
