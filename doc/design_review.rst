@@ -31,8 +31,8 @@ named by their plusargs (``test=...``).
      - serious
      - ``dscN_ready`` and ``res_tready`` drive their output registers' load
        enable directly.
-     - ``test=ready`` (random ready on every lane and the result stream,
-       checked beat by beat)
+     - ``test=traffic`` (descriptor ready 60% and result ready 50% of
+       cycles at random, event gaps 20%, checked beat by beat)
    * - R3
      - With a fixed result order, a lane 3 marker 40 cycles late holds up
        lanes 0 to 2 beyond the 300-cycle bound.
@@ -56,7 +56,8 @@ named by their plusargs (``test=...``).
      - A next-frame copy taken at the frame's first final marker and a
        current-frame copy switched when the frame's last result has left.
        An enabled commit starts an idle block.
-     - ``test=zoom_counts`` (a change every frame), ``test=enable``
+     - ``test=zoom_counts`` (a change every frame), ``test=disable``
+       (an idle block enabled, a block disabled after a frame)
    * - R6
      - A reset of one domain alone breaks a toggle handshake, so the core
        takes a cleared shadow or never receives one.

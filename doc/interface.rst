@@ -12,7 +12,7 @@ status out.
 
 This page gives what you see at the ports and in the registers. Every rule
 that a testbench needs is stated here once. ``C`` stands for the top
-parameter ``CANDIDATES`` (2 to 4, default 4). Lane ``N`` serves pixels
+parameter ``CANDIDATES`` (2 to 4, default 2). Lane ``N`` serves pixels
 ``32N`` to ``32N+31``, and ``pixel`` below is the index within the lane
 (0 to 31) unless it is called global.
 
