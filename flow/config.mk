@@ -5,15 +5,21 @@ export DESIGN_NICKNAME = chehalis_gzc
 export PLATFORM        = ihp-sg13g2
 
 FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR  := $(abspath $(FLOW_DIR)/..)
 KIT_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM      := RM_IHPSG13_1P_256x32_c2_bm_bist
 
 # Sources
-# The Makefile passes VERILOG_FILES from design.json.
+export VERILOG_FILES := $(addprefix $(REPO_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REPO_DIR)/design.json))
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_TOP_PARAMS ?= CANDIDATES 4
-export SDC_FILE = $(FLOW_DIR)/constraints/flow.sdc
+# Register arrays stay flops. Several are written through one clock gate per
+# entry, which yosys cannot map as a memory.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+CANDIDATES ?= 2
+export VERILOG_TOP_PARAMS = CANDIDATES $(CANDIDATES)
+export SDC_FILE  = $(FLOW_DIR)/constraints/flow.sdc
+export FLOW_SDC  = $(SDC_FILE)
 
 # Libraries and corners
 export ADDITIONAL_LEFS = $(KIT_SRAM)/lef/$(SRAM).lef
@@ -25,39 +31,52 @@ export LIB_FILES       = $(SLOW_LIB_FILES)
 export CORNERS         = slow fast
 
 # Synthesis
-# ABC maps for area because its delay script gives slower logic on this kit.
-export SYNTH_SCRIPT          = $(FLOW_DIR)/synth.tcl
-export ABC_AREA              = 1
+# The area script of ABC gives faster logic on this kit than its delay script.
+export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
+export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7352
-export REMOVE_ABC_BUFFERS    = 1
-export CLOCK_GATE_MIN_FLOPS  = 8
+export REMOVE_ABC_BUFFERS     = 1
+export CLOCK_GATE_CELL        = sg13g2_slgcp_1
+export CLOCK_GATE_MIN_FLOPS   = 8
 
 # Floorplan
-# Core of 1,700 x 1,360 um from the plan's estimate, to be refit at RTL freeze
-# with 'make outline' from the measured netlist.
-export CORE_AREA          = 20 20 1720 1380
-export DIE_AREA           = 0 0 1740 1400
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
-export TAPCELL_TCL        = $(FLOW_DIR)/rows.tcl
-export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
-export MIN_ROUTING_LAYER  = Metal2
-export MAX_ROUTING_LAYER  = Metal5
+# The core is fitted to the scan netlist (see the plan's floorplan section).
+export CORE_AREA           = 10.08 11.34 1853.28 1485.54
+export DIE_AREA            = 0 0 1863.36 1496.88
+export MAKE_TRACKS         = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/rows.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+export IO_PLACER_V         = Metal2
+export IO_PLACER_H         = Metal3
+
+# Macro halos, west channel and the monitor keep-out, in um
+export MACRO_HALO     = 20
+export MACRO_PIN_HALO = 40
+export WEST_CHANNEL   = 40
+export KEEPOUT_SIZE   = 150
 
 # Placement
-# Timing-driven placement is off because it crashes once scan is in on this kit.
+# Timing-driven placement is off, because it fails on this kit once scan
+# flops are in.
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/check_flow.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/connect.tcl
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
 
 # Clock tree
-# The SDC is read again once the tree is built, so port budgets follow it.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export FLOW_SDC               = $(SDC_FILE)
+# The kit's fanout limit of 8 binds the tree as well.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
 
 # Repair
 export HOLD_SLACK_MARGIN  = 0.05

@@ -1,0 +1,44 @@
+# Chehalis-GZC flow targets
+
+FLOW_VARIANT ?= base
+FLOW_CORES   ?= 8
+CANDIDATES   ?= 2
+FLOW_WORK    := build/flow/$(FLOW_VARIANT)
+FLOW_RESULTS := $(FLOW_WORK)/results
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	WORK_HOME=$(FLOW_WORK) \
+	RESULTS_DIR=$(FLOW_RESULTS) \
+	LOG_DIR=$(FLOW_WORK)/logs \
+	REPORTS_DIR=$(FLOW_WORK)/reports \
+	OBJECTS_DIR=$(FLOW_WORK)/objects \
+	NUM_CORES=$(FLOW_CORES) \
+	CANDIDATES=$(CANDIDATES)
+
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow flow-clean
+
+# Synthesize (yosys is single-threaded, so four cores are plenty)
+flow-synth:
+	TMPDIR=/tmp $(ORFS) FLOW_CORES=4 NUM_CORES=4 synth
+
+# Floorplan, macros, rows and grid
+flow-floorplan:
+	$(ORFS) floorplan
+
+# Place, then stop on a loose constraint, macro or supply
+flow-place:
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check
+
+# Hold the placed design to the floorplan and scan targets
+flow-check: flow-place
+	openroad -no_init -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
+		$(FLOW_RESULTS)/3_place.odb flow/config.mk
+
+# Run the flow that CI runs
+flow: flow-check
+
+flow-clean:
+	rm -rf $(FLOW_WORK)
