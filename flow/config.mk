@@ -16,8 +16,9 @@ export SYNTH_HDL_FRONTEND = slang
 # Register arrays stay flops. Several are written through one clock gate per
 # entry, which yosys cannot map as a memory.
 export SYNTH_SLANG_ARGS = --no-implicit-memories
-CANDIDATES ?= 2
+ifneq ($(CANDIDATES),)
 export VERILOG_TOP_PARAMS = CANDIDATES $(CANDIDATES)
+endif
 export SDC_FILE  = $(FLOW_DIR)/constraints/flow.sdc
 export FLOW_SDC  = $(SDC_FILE)
 

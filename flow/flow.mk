@@ -2,7 +2,6 @@
 
 FLOW_VARIANT ?= base
 FLOW_CORES   ?= 8
-CANDIDATES   ?= 2
 FLOW_WORK    := build/flow/$(FLOW_VARIANT)
 FLOW_RESULTS := $(FLOW_WORK)/results
 
@@ -15,13 +14,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(FLOW_WORK)/reports \
 	OBJECTS_DIR=$(FLOW_WORK)/objects \
 	NUM_CORES=$(FLOW_CORES) \
-	CANDIDATES=$(CANDIDATES)
+	$(if $(CANDIDATES),CANDIDATES=$(CANDIDATES))
 
 .PHONY: flow-synth flow-floorplan flow-place flow-check flow flow-clean
 
 # Synthesize (yosys is single-threaded, so four cores are plenty)
 flow-synth:
-	TMPDIR=/tmp $(ORFS) FLOW_CORES=4 NUM_CORES=4 synth
+	TMPDIR=/tmp $(ORFS) NUM_CORES=4 synth
 
 # Floorplan, macros, rows and grid
 flow-floorplan:

@@ -1,0 +1,3 @@
+# Chehalis-GZC routing layers
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
