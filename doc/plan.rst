@@ -222,6 +222,46 @@ macros, halos and the keep-out. The halos count in full: a bank pair with its
 halos is 873 x 179 um and a store macro 457 x 179 um, 0.82 mm2 in all with
 the keep-out.
 
+Outline and macro rows
+~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's signal pins lie on the south edge of its LEF view, so a macro in
+R0 faces south and one in MX faces north. Banks 0 and 2 and ``u_sram0`` are
+placed R0, and banks 1 and 3 and ``u_sram1`` MX. Macros of one band stand one
+halo (20 um) apart. The west channel beside the bank column holds no rows,
+only the lane pins' wires.
+
+The outline was fitted to the measured scan netlist of ``CANDIDATES`` = 2
+(flow run ``base``), after the synthesis buffers were removed and the tie
+cells and scan flops put in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells of the scan netlist
+     - 0.983 mm2
+   * - Rows needed at 52%
+     - 1.890 mm2
+   * - Macros, halos, west channel and keep-out, rows cut whole
+     - 0.827 mm2
+   * - Core area
+     - 2.717 mm2
+   * - Core at 1.25:1 (3,840 sites by 390 rows)
+     - 1,843.2 x 1,474.2 um
+   * - Die, with 10 um to the core on each side
+     - 1,863.36 x 1,496.88 um
+
+Each lane channel is then about 390 um of rows high. The pins are placed by
+side from the macros' positions: the lane pins of lanes 0 and 1 within the
+north channel's span on the west edge and those of lanes 2 and 3 within the
+south channel's, the result stream on the east edge, and the ring and scan
+ports on the south edge. ``clk`` and ``rst_n`` sit in the middle third of the
+south edge, because the south edge has room to spare and a clock root there
+is about equally far from both channels. No pin is placed within 150 um of
+the keep-out corner.
+
 Power grid
 ----------
 

@@ -61,6 +61,11 @@ export MACRO_PIN_HALO = 40
 export WEST_CHANNEL   = 40
 export KEEPOUT_SIZE   = 150
 
+# Standard cells over the free rows at placement, in percent
+# The scan netlist fills 52% of them, and placement repair adds a few points.
+export UTILIZATION_TARGET    = 52
+export UTILIZATION_TOLERANCE = 5
+
 # Placement
 # Timing-driven placement is off, because it fails on this kit once scan
 # flops are in.
@@ -69,6 +74,7 @@ export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_RESIZE_TCL               = $(FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/connect.tcl
 
 # Global routing

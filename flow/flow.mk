@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	$(if $(CANDIDATES),CANDIDATES=$(CANDIDATES))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-image flow flow-clean
 
 # Synthesize (yosys is single-threaded, so four cores are plenty)
 flow-synth:
@@ -33,11 +33,29 @@ flow-place:
 
 # Hold the placed design to the floorplan and scan targets
 flow-check: flow-place
-	openroad -no_init -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
+	openroad -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
 		$(FLOW_RESULTS)/3_place.odb flow/config.mk
 
+# Show that the floorplan check fails on a macro moved into the keep-out
+flow-check-bad: flow-place
+	GOOD_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(FLOW_WORK)/keepout_macro.odb \
+		openroad -no_init -no_splash -exit tests/cases/keepout_macro/move_macro.tcl
+	@if openroad -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
+		$(FLOW_WORK)/keepout_macro.odb flow/config.mk; then \
+		echo "flow-check-bad: the check passed a macro in the keep-out"; exit 1; \
+	else \
+		echo "flow-check-bad: the check failed on the bad input, as it must"; \
+	fi
+
+# Draw the placed layout by unit
+flow-image: flow-place
+	IMAGE_ODB=$(FLOW_RESULTS)/3_place.odb IMAGE_BOXES=$(FLOW_WORK)/boxes.txt \
+		openroad -no_init -no_splash -exit flow/image.tcl
+	klayout -zz -r flow/image.py -rd boxes_file=$(FLOW_WORK)/boxes.txt \
+		-rd png_file=$(FLOW_WORK)/place.png -rd title=$(FLOW_VARIANT)
+
 # Run the flow that CI runs
-flow: flow-check
+flow: flow-check flow-check-bad
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -38,18 +38,18 @@ set south_right [expr {[microns [$die xMax]] - $keepout}]
 
 # Lanes 0 and 1 use the north channel, lanes 2 and 3 the south one
 set_io_pin_constraint -pin_names [port_names {evt0_* dsc0_* evt1_* dsc1_*}] \
-  -region west:[join $north_channel -]
+  -region left:[join $north_channel -]
 set_io_pin_constraint -pin_names [port_names {evt2_* dsc2_* evt3_* dsc3_*}] \
-  -region west:[join $south_channel -]
+  -region left:[join $south_channel -]
 
 # Result stream on the east edge
-set_io_pin_constraint -pin_names [port_names {res_*}] -region east:0-$east_top
+set_io_pin_constraint -pin_names [port_names {res_*}] -region right:0-$east_top
 
 # Ring and scan on the south edge
-set_io_pin_constraint -pin_names [port_names {ring_* scan_*}] -region south:0-$south_right
+set_io_pin_constraint -pin_names [port_names {ring_* scan_*}] -region bottom:0-$south_right
 
 # Clock and reset in the middle of the south edge
 # The south edge has room to spare, and a root at the middle of the core
 # reaches both channels and the middle band alike.
 set third [expr {[microns [$die xMax]] / 3.0}]
-set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region south:$third-[expr {2 * $third}]
+set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region bottom:$third-[expr {2 * $third}]
