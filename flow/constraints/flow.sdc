@@ -1,8 +1,15 @@
 # Chehalis-GZC flow constraints
 
-# Time the functional clocks with scan_mode and scan_en left free
+# Time the functional clocks with scan_en left free
 # The flow then repairs shift paths for hold as well.
 set clk_period 7.352
 set ring_period 50.0
 source flow/constraints/clocks.sdc
+
+# Hold scan_mode low in the flow
+# scan_mode is static in both modes. Left free, it is timed as a 136 MHz input
+# through the reset bypass into every flop's recovery check, a path that
+# neither mode has, and placement repair spends itself on it.
+set_case_analysis 0 [get_ports scan_mode]
+
 source flow/constraints/ports.sdc
