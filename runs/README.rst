@@ -1,0 +1,80 @@
+Flow runs
+=========
+
+Each run lives in ``build/flow/<run>`` and is made with ``make flow-check
+FLOW_VARIANT=<run>`` (``flow-synth`` for the synthesis-only runs). Timing is
+at the slow corner with 5% derates and 0.22 ns of setup uncertainty, with
+ideal clocks and placement parasitics. Area is the standard cells at the
+last stage reached, without the SRAMs. Hold, overflow and DRC come from
+stages that no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (mm2)
+     - Commit
+   * - ``c4``
+     - synthesis (C = 4)
+     - -
+     - -
+     - not run
+     - not run
+     - not run
+     - 1.488
+     - ``8c87a38``
+   * - ``c3``
+     - synthesis (C = 3)
+     - -
+     - -
+     - not run
+     - not run
+     - not run
+     - 1.367
+     - ``8c87a38``
+   * - ``c2``
+     - placement
+     - -10.07
+     - -10,783
+     - not run
+     - not run
+     - not run
+     - 1.034
+     - ``bb23463``
+   * - ``c2r``
+     - placement
+     - -0.67
+     - -324
+     - not run
+     - not run
+     - not run
+     - 1.048
+     - ``bb23463`` with ``repair_place.tcl``
+   * - ``base``
+     - placement
+     - -1.27
+     - -997
+     - not run
+     - not run
+     - not run
+     - 1.050
+     - ``f1c5b26``
+
+The synthesis areas include ABC's buffers, which the floorplan removes.
+Runs ``c2`` and ``c2r`` are at the RTL of ``a8aea8d``, and ``base`` at that
+of ``36fb1c6``, whose finder and bank controller differ.
+
+Records:
+
+- ``c4.rst``: register arrays kept as flops, and the cell counts that chose
+  ``CANDIDATES`` = 2.
+- ``c2.rst``: pin regions rejected, and setup repair at placement
+  (``c2``, ``c2r``).
+- ``base.rst``: ``scan_mode`` held low in the flow SDC, and the current
+  placed figures with ``base_place.png``.
