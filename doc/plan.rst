@@ -232,8 +232,9 @@ halo (20 um) apart. The west channel beside the bank column holds no rows,
 only the lane pins' wires.
 
 The outline was fitted to the measured scan netlist of ``CANDIDATES`` = 2
-(flow run ``base``), after the synthesis buffers were removed and the tie
-cells and scan flops put in.
+(flow run ``c2``), after the synthesis buffers were removed and the tie
+cells and scan flops put in. The netlist of run ``base`` fills 52.2% of the
+same rows. Fit the outline again from the netlist at RTL freeze.
 
 .. list-table::
    :header-rows: 1
