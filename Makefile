@@ -4,15 +4,33 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/chehalis_gzc.toml
 
-.PHONY: test bench model-test vectors vectors-check macro-check macro-check-bad
+include flow/flow.mk
+
+.PHONY: test bench early xcheck xcheck-bad model-test vectors vectors-check macro-check macro-check-bad
 
 # Run the checks that CI runs
-test: model-test vectors-check macro-check macro-check-bad bench
+test: model-test vectors-check macro-check-bad bench flow early xcheck xcheck-bad macro-check
 	@echo "make test: every check passed"
 
 # Build and run the testbench through the sign-off command
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Check the placed database's constraints and taps
+early: flow-place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+# Simulate the synthesized netlist in four states from reset
+xcheck: flow-synth
+	scripts/xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+# Show that the four-state check fails with the resets left unknown
+xcheck-bad: flow-synth
+	@if scripts/xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v +skip_reset > build/xcheck-bad.log; then \
+	  echo "xcheck-bad: the check passed with unknown resets"; exit 1; \
+	else \
+	  echo "xcheck-bad: the check failed with unknown resets, as it must"; \
+	fi
 
 # Check the reference model against hand-worked cases
 model-test:

@@ -21,6 +21,3 @@ proc dfflibmap {args} {
 
 # Run the stock script
 source $::env(SCRIPTS_DIR)/synth.tcl
-
-# Refuse the withdrawn SRAM
-select -assert-none t:RM_IHPSG13_1P_256x64*

@@ -4,9 +4,9 @@ include = "signoff/chehalis_gzc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/base/results/ihp-sg13g2/chehalis_gzc/base/1_synth.v"
-odb = "build/flow/base/results/ihp-sg13g2/chehalis_gzc/base/6_final.odb"
-gds = "build/flow/base/results/ihp-sg13g2/chehalis_gzc/base/6_final.gds"
+synth = "build/flow/base/results/1_2_yosys.v"
+odb = "build/flow/base/results/6_final.odb"
+gds = "build/flow/base/results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -57,3 +57,40 @@ reason = "the shadow is held while the request is high, and the core loads it on
 scheme = "qualified"
 from = ["u_ring.status_hold"]
 reason = "the status snapshot is held while the acknowledge is high, and the ring loads it only on the synchronized acknowledge"
+
+# Port drivers and loads
+# A neighbouring block launches from a 4x buffer and each output sees about
+# 10 fF of wire and receiver pins; the clock sources are 8x buffers.
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports, timed against the tester's 2 ns in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Functional ports in the shift mode keep their functional budgets
+[[timing.port]]
+name = ["evt*", "dsc*"]
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 22.0]
+output_ns = [0.0, 22.0]
