@@ -169,4 +169,18 @@ named by their plusargs (``test=...``).
      - A load withdraws the request and keeps a transfer pending. The core
        commits only if the request stays high for four more cycles after
        the capture.
-     - ``test=ring_reset`` (loads during a transfer)
+     - ``test=core_reset`` (a load while the resend after a core reset is
+       in flight), ``test=disable`` (two loads within one transfer)
+
+Status
+------
+
+Every testbench run that the table names passes, and so do the sign-off
+command's bench, coverage and mutant checks (``make bench``). The runs for
+R7, R8 and R9 are the placement checks of flow run ``base``: the floorplan
+check reports 52.2% of the free rows filled by the scan netlist before
+repair and finds no cell, row or Metal1 to Metal5 shape in the keep-out, and
+it fails on a copy with a macro moved into the keep-out. The congestion part
+of R8 waits for global routing. R11 waits for the clock tree and hold
+repair, and R13 and R17 for placed timing, which misses its target in run
+``base`` (WNS -1.27 ns). These three stand as misses until those runs exist.

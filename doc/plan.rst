@@ -111,6 +111,32 @@ selection network, its result register and the generator. It is set once,
 from the first synthesis, to the value whose cell count comes nearest the
 specification's estimate of 32,000 cells.
 
+The first synthesis at 136 MHz (flow runs ``c2``, ``c3`` and ``c4``) gave
+the counts below, so ``CANDIDATES`` is 2. Even there the block is about 36%
+above the estimate without buffers and ties, mainly because the finders,
+generators and formatter hold more state than the budget table allows
+(9,827 flops against about 7,900 at C = 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - C
+     - Cells
+     - Without buffers and ties
+     - Flops
+   * - 2
+     - 54,495
+     - 43,403
+     - 9,827
+   * - 3
+     - 102,903
+     - 48,934
+     - 10,685
+   * - 4
+     - 113,404
+     - 53,454
+     - 11,519
+
 Clocks and modes
 ----------------
 

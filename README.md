@@ -3,58 +3,72 @@
 Chehalis-GZC is the gate-zoom controller of a long-range automotive lidar
 receiver. It builds per-pixel TDC histograms for a 128-macropixel SPAD line
 sensor, narrows the gates over up to two zoom passes per frame, and sends one
-range result per pixel on an AXI4-Stream port. It is to be closed flat on
-IHP SG13G2 at 136 MHz with ten `RM_IHPSG13_1P_256x32_c2_bm_bist` SRAMs.
+range result per pixel on an AXI4-Stream port. It is closed flat on IHP
+SG13G2 at 136 MHz with ten `RM_IHPSG13_1P_256x32_c2_bm_bist` SRAMs, which
+replace the five withdrawn 256x64 macros of the original plan.
 
-No layout exists yet, so this page has no layout picture.
+![Placed layout of run base](runs/base_place.png)
+
+The picture is placement run `base`: four histogram bank pairs on the west,
+the two descriptor store macros on the north and south edges, lanes 0 and 1
+in the north channel, lanes 2 and 3 in the south channel, and the keep-out
+hatched at the north-east corner. `runs/base.rst` gives the colour key.
 
 ## Status
 
-The design is not signed off, and it is not yet complete at RTL.
+The design is not signed off. It passes its testbench and the sign-off
+command's function checks, and it has been taken through placement. Placed
+timing misses its target, and no clock tree, routing or layout sign-off run
+exists yet.
 
-| Target | Specification | Measured |
-| --- | --- | --- |
-| Core clock, slow corner with OCV | 136 MHz | not run |
-| Hold, fast corner | met | not run |
-| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | not run |
-| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | not run |
-| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | not run |
-| Static IR drop per rail | at most 3% | not run |
-| Withdrawn 256x64 shape in any netlist or DEF | none | not run |
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | bench `test=workload` |
+| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | bench `test=workload` |
+| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | bench `test=workload` |
+| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check` over `build/` after run `base` |
+| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 54,495 at C = 2 (43,403 without buffers and ties) | synthesis `c2` |
+| Core clock, slow corner with OCV | 136 MHz | placed WNS -1.27 ns (target for placement -0.37 ns) | placement `base` |
+| Hold, fast corner | met | not run | |
+| Static IR drop per rail | at most 3% | not run | |
+| DRC and LVS | clean | not run | |
 
-What exists:
+Bench figures are from `make bench` at commit `5c57055` and later, whose
+finder adds one cycle to each pixel's result. The cell counts and the
+placement runs are listed in `runs/README.rst` with their commits.
 
-- `doc/interface.rst`: the ports, formats, ring fields, handshake, resets
-  and the outcome wherever requests meet on one resource.
-- `doc/plan.rst` and `doc/design_review.rst`: the implementation plan with
-  its budgets, and the review table. The tests that the table names are
-  planned testbench runs, and none of them has run yet.
-- `model/`: the reference model and the vector generator, with a
-  self-test of 21 hand-worked cases that passes.
-- `tests/cases/`: vectors for five cases at each candidate count, generated
-  by `model/gen_cases.py` (see `tests/cases/README.rst`).
-- `rtl/`: the shared constants, the SRAM, clock-gate and synchronizer
-  wrappers, and first versions of `gzc_bank_ctrl`, `gzc_hist_bank`,
-  `gzc_desc_gen`, `gzc_desc_store`, `gzc_result_fmt`,
-  `gzc_frame_seq`, `gzc_ring`, `gzc_finder`, `gzc_lane` and the top
-  `chehalis_gzc`. None of these has been simulated as part of the top.
-- `tb/`: a first version of the self-checking top-level testbench. It
-  has never been compiled against the design.
-- `flow/`: first OpenROAD-flow-scripts settings and constraints. They
-  have never been run.
+What is closed:
 
-The whole top, with `gzc_finder`, passes Verilator lint without errors, and
-`design.json` lists its files. What is missing: the sign-off configuration
-`signoff/chehalis_gzc.toml`, the floorplan, power grid and scan scripts,
-the macro-shape and floorplan checks, and every run. No testbench run,
-synthesis or sign-off run has been made.
+- The interface, the plan and the review table in `doc/`. Every testbench
+  run that the review table names exists and passes.
+- The RTL at full size, `CANDIDATES` = 2, chosen from the first synthesis
+  (54,495 cells at C = 2, 102,903 at C = 3, 113,404 at C = 4).
+- The testbench (nine runs, about 10 s of simulation in all), with coverage
+  above 90% of lines and branches and 26 of 30 mutants caught.
+- The floorplan, power grid, scan (eight chains, seven on `clk` and one on
+  `ring_clk`) and placement scripts, and the checks that CI runs on them.
+- `signoff run --early` on the placed database: lock, sdc, constrained and
+  exceptions pass.
+
+What is open:
+
+- Placed timing. The worst paths are the bank controller's event decode into
+  its update, the finder's candidate insertion, the finder to generator
+  handshake, the generator to formatter forward path and the bank's valid
+  bit lookup. `runs/base.rst` lists them.
+- The cell count is 70% above the specification's estimate at the smallest
+  legal `CANDIDATES`, so the outline (core 1,843.2 x 1,474.2 um, derived in
+  `doc/plan.rst`) is larger than the plan's first estimate.
+- Clock trees, hold repair, routing, GDS, the full sign-off run, the scan
+  shift simulation and the hand-off views. RTL is not frozen.
 
 ## Tools
 
-The project needs OpenROAD-flow-scripts, Yosys, Verilator, Icarus Verilog,
-KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, Python 3, and the machine's
-`signoff` command, which is the project's sign-off. Only its `SIGNOFF PASS`
-counts as signed off.
+The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its
+built-in SystemVerilog front end, Verilator, Icarus Verilog, KLayout, the
+IHP SG13G2 PDK in `$PDK_ROOT`, Python 3, and the machine's `signoff`
+command. The `signoff` command is the project's sign-off, and only its
+`SIGNOFF PASS` counts as signed off.
 
 ## Test
 
@@ -62,7 +76,35 @@ counts as signed off.
 make test
 ```
 
-This runs the reference model's self-test and checks that the committed
-vectors match their generator. It is the test that CI runs (`.ci/run`).
-The sign-off test command, `signoff run signoff/chehalis_gzc.toml --only
-lock,design,bench`, cannot run until the RTL is complete.
+This is the command that CI runs (`.ci/run`). It runs, in order:
+
+- the reference model's self-test and the check of the committed vectors
+  against their generator (`model/`, `tests/cases/`),
+- the withdrawn-shape check on a bad netlist, which must fail,
+- `signoff run signoff/chehalis_gzc.toml --only
+  lock,design,bench,coverage,mutants`,
+- the flow through placement with its checks (`make flow`), which stops on
+  an unconstrained endpoint, a constraint that matches nothing, an illegal
+  macro or an unconnected supply, and the floorplan check on the placed
+  design and on a bad copy with a macro in the keep-out,
+- `signoff run --early` on the placed database,
+- the four-state reset check in Icarus on the synthesized netlist, and once
+  with the resets left unknown, which must fail,
+- the withdrawn-shape check over the sources and the whole build.
+
+A run takes about 25 minutes on 8 cores. `build/` may be a link to a
+folder elsewhere; every result is rebuilt from the committed files.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `doc/` | interface, plan, design review |
+| `rtl/` | the design, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | reference model and vector generator |
+| `tests/` | vectors, bad inputs for the project's checks, the four-state check |
+| `flow/` | constraints by mode, ORFS settings and Tcl hooks |
+| `scripts/` | withdrawn-shape, floorplan and four-state checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `runs/` | run table, run records and the layout picture |
