@@ -65,10 +65,20 @@ stages that no run has reached yet.
      - not run
      - 1.050
      - ``f1c5b26``
+   * - ``t3``
+     - placement
+     - -0.59
+     - -106
+     - not run
+     - not run
+     - not run
+     - 1.070
+     - ``33d4e4a``
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Runs ``c2`` and ``c2r`` are at the RTL of ``a8aea8d``, and ``base`` at that
-of ``36fb1c6``, whose finder and bank controller differ.
+of ``36fb1c6``, whose finder and bank controller differ. Run ``t3`` was made
+with ``make flow-place``, so the floorplan check was not run on it.
 
 Records:
 
@@ -78,3 +88,5 @@ Records:
   (``c2``, ``c2r``).
 - ``base.rst``: ``scan_mode`` held low in the flow SDC, and the current
   placed figures with ``base_place.png``.
+- ``t3.rst``: the bank decode, the finder's result handshake and the
+  formatter's lane grant taken off the worst placed paths.
