@@ -74,11 +74,22 @@ stages that no run has reached yet.
      - not run
      - 1.070
      - ``33d4e4a``
+   * - ``ci``
+     - placement
+     - -0.32
+     - -28
+     - not run
+     - not run
+     - not run
+     - 1.050
+     - ``9cd30fd``, 6 threads
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Runs ``c2`` and ``c2r`` are at the RTL of ``a8aea8d``, and ``base`` at that
 of ``36fb1c6``, whose finder and bank controller differ. Run ``t3`` was made
-with ``make flow-place``, so the floorplan check was not run on it.
+with ``make flow-place``, so the floorplan check was not run on it. Run
+``ci`` is CI's own run of ``make test`` on a fresh clone, with
+``FLOW_CORES`` = 6 in place of the usual 8.
 
 Records:
 
@@ -90,3 +101,5 @@ Records:
   placed figures with ``base_place.png``.
 - ``t3.rst``: the bank decode, the finder's result handshake and the
   formatter's lane grant taken off the worst placed paths.
+- ``ci.rst``: the bank update's bin select as Yosys reads it, and the first
+  placement of RTL that passes the testbench after the timing changes.

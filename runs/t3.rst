@@ -7,8 +7,11 @@ repair (``make flow-place FLOW_VARIANT=t3``), on the RTL of ``33d4e4a`` at
 paths of run ``base``.
 
 Note that synthesis read the bank controller before ``9cd30fd``, which
-writes the bank update's bin select as constant slices. The logic is the
-same.
+writes the bank update's bin select as constant slices. The earlier form, a
+variable part-select, reads differently in Yosys than in Verilator: the
+sign-off command's clean workload run failed on Yosys's reading of it. So
+the netlists of runs ``base`` and ``t3`` are not the RTL that passes the
+testbench in that unit, and their bank update paths are not representative.
 
 Cause
 -----
