@@ -83,13 +83,25 @@ stages that no run has reached yet.
      - not run
      - 1.050
      - ``9cd30fd``, 6 threads
+   * - ``head``
+     - placement
+     - -1.21
+     - -183
+     - not run
+     - not run
+     - not run
+     - 1.064
+     - ``f3dfa66``, 6 and 8 threads
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Runs ``c2`` and ``c2r`` are at the RTL of ``a8aea8d``, and ``base`` at that
 of ``36fb1c6``, whose finder and bank controller differ. Run ``t3`` was made
 with ``make flow-place``, so the floorplan check was not run on it. Run
 ``ci`` is CI's own run of ``make test`` on a fresh clone, with
-``FLOW_CORES`` = 6 in place of the usual 8.
+``FLOW_CORES`` = 6 in place of the usual 8. Run ``head`` placed the RTL of
+``f3dfa66`` (``9cd30fd`` with the changes of run ``t3``) at 6 and at 8
+threads, with the same figures both times, and decided to back those changes
+out.
 
 Records:
 
@@ -101,5 +113,6 @@ Records:
   placed figures with ``base_place.png``.
 - ``t3.rst``: the bank decode, the finder's result handshake and the
   formatter's lane grant taken off the worst placed paths.
-- ``ci.rst``: the bank update's bin select as Yosys reads it, and the first
-  placement of RTL that passes the testbench after the timing changes.
+- ``ci.rst``: the bank update's bin select as Yosys reads it, the first
+  placement of RTL that passes the testbench after the timing changes, and
+  run ``head``, which backed out the changes of run ``t3``.

@@ -61,3 +61,22 @@ update register (-0.32 ns), and the SRAM data inputs miss hold by about
 0.43 ns before the clock tree, as the plan expects. The run used 6 threads,
 so it does not repeat run ``base``'s 8-thread placement exactly. Clock
 tree, routing and hold repair were not run.
+
+Run head
+--------
+
+Run ``head`` placed ``f3dfa66``, which adds the three changes measured in
+run ``t3`` (bank decode and valid-bit lookup, finder result ready,
+formatter lane grant) to ``9cd30fd``. At 6 and at 8 threads it gave the same
+result, WNS -1.214 ns and TNS -182.8 ns, with the worst path from the bank
+controller's forwarding flag into the finder's pair sums:
+
+.. code-block:: text
+
+   Startpoint: u_lane0.u_bank_ctrl.s2_forward$_DFFE_PP_
+   Endpoint: u_lane0.u_finder.pair_high[15]$_DFFE_PP_
+                                    -1.21   slack (VIOLATED)
+
+Because run ``t3`` judged those changes on a netlist with the misread bin
+select, and the corrected RTL without them placed at -0.32 ns, the changes
+were backed out in ``5db6376``.
