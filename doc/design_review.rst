@@ -182,5 +182,7 @@ check reports 52.2% of the free rows filled by the scan netlist before
 repair and finds no cell, row or Metal1 to Metal5 shape in the keep-out, and
 it fails on a copy with a macro moved into the keep-out. The congestion part
 of R8 waits for global routing. R11 waits for the clock tree and hold
-repair, and R13 and R17 for placed timing, which misses its target in run
-``base`` (WNS -1.27 ns). These three stand as misses until those runs exist.
+repair, and stands as a miss until that run exists. For R13 and R17, placed
+setup at the slow corner is -0.32 ns in run ``base2``, within the placement
+target of -0.37 ns, and the store paths are not among the worst; timing
+after the clock tree and routing has not been run.

@@ -92,6 +92,15 @@ stages that no run has reached yet.
      - not run
      - 1.064
      - ``f3dfa66``, 6 and 8 threads
+   * - ``base2``
+     - placement
+     - -0.32
+     - -28
+     - not run
+     - not run
+     - not run
+     - 1.050
+     - ``bf80ac9`` (RTL of ``9cd30fd``)
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Runs ``c2`` and ``c2r`` are at the RTL of ``a8aea8d``, and ``base`` at that
@@ -101,7 +110,9 @@ with ``make flow-place``, so the floorplan check was not run on it. Run
 ``FLOW_CORES`` = 6 in place of the usual 8. Run ``head`` placed the RTL of
 ``f3dfa66`` (``9cd30fd`` with the changes of run ``t3``) at 6 and at 8
 threads, with the same figures both times, and decided to back those changes
-out.
+out. Run ``base2`` is ``make flow-check flow-image early`` at 8 threads on
+the RTL after that, and repeats run ``ci`` exactly. Its picture is
+``base2_place.png``.
 
 Records:
 

@@ -7,34 +7,36 @@ range result per pixel on an AXI4-Stream port. It is closed flat on IHP
 SG13G2 at 136 MHz with ten `RM_IHPSG13_1P_256x32_c2_bm_bist` SRAMs, which
 replace the five withdrawn 256x64 macros of the original plan.
 
-![Placed layout of run base](runs/base_place.png)
+![Placed layout of run base2](runs/base2_place.png)
 
-The picture is placement run `base`: four histogram bank pairs on the west,
+The picture is placement run `base2`: four histogram bank pairs on the west,
 the two descriptor store macros on the north and south edges, lanes 0 and 1
 in the north channel, lanes 2 and 3 in the south channel, and the keep-out
-hatched at the north-east corner. `runs/base.rst` gives the colour key.
+hatched at the north-east corner. `runs/base.rst` gives the colour key
+(lane 0 blue, lane 1 green, lane 2 orange, lane 3 purple, formatter red).
 
 ## Status
 
 The design is not signed off. It passes its testbench and the sign-off
-command's function checks, and it has been taken through placement. Placed
-timing misses its target, and no clock tree, routing or layout sign-off run
-exists yet.
+command's function checks, and it has been taken through placement, where
+setup at the slow corner is within the placement target of -0.37 ns. No
+clock tree, hold repair, routing or layout sign-off run exists yet.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | bench `test=workload` |
 | First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | bench `test=workload` |
 | Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | bench `test=workload` |
-| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check` over `build/` after run `base` |
+| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check` over `build/` in CI's run `ci` |
 | Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 54,495 at C = 2 (43,403 without buffers and ties) | synthesis `c2` |
-| Core clock, slow corner with OCV | 136 MHz | placed WNS -1.27 ns (target for placement -0.37 ns) | placement `base` |
+| Core clock, slow corner with OCV | 136 MHz | placed WNS -0.32 ns, TNS -28 ns, ideal clocks (target for placement -0.37 ns) | placement `base2` |
+| Utilization of the free area | 52% at the start | 52.2% before repair (run `base`), 55.5% after repair | placement `base2` |
 | Hold, fast corner | met | not run | |
 | Static IR drop per rail | at most 3% | not run | |
 | DRC and LVS | clean | not run | |
 
-Bench figures are from `make bench` at commit `5c57055` and later, whose
-finder adds one cycle to each pixel's result. The cell counts and the
+Bench figures are from `make bench` at commit `bf80ac9` (the same since
+`5c57055`, whose finder adds one cycle to each pixel's result). The cell counts and the
 placement runs are listed in `runs/README.rst` with their commits.
 
 What is closed:
@@ -52,10 +54,10 @@ What is closed:
 
 What is open:
 
-- Placed timing. The worst paths are the bank controller's event decode into
-  its update, the finder's candidate insertion, the finder to generator
-  handshake, the generator to formatter forward path and the bank's valid
-  bit lookup. `runs/base.rst` lists them.
+- Timing after the clock tree. Placed setup has 0.05 ns of margin against
+  the placement target, with the bank controller's event decode into its
+  update as the worst path, and the SRAM data inputs miss hold by about
+  0.43 ns until the clock tree and hold repair exist (`runs/ci.rst`).
 - The cell count is 70% above the specification's estimate at the smallest
   legal `CANDIDATES`, so the outline (core 1,843.2 x 1,474.2 um, derived in
   `doc/plan.rst`) is larger than the plan's first estimate.
