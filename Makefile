@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/chehalis_gzc.toml
 
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: test bench early xcheck xcheck-bad model-test vectors vectors-check macro-check macro-check-bad
 
@@ -54,4 +55,64 @@ macro-check-bad:
 	  echo "macro-check-bad: the check passed a netlist with the withdrawn shape"; exit 1; \
 	else \
 	  echo "macro-check-bad: the check failed on the bad input, as it must"; \
+	fi
+
+# Sign-off
+RELEASE_DIR := build/release
+SIGNOFF_OUT := build/signoff/chehalis_gzc
+
+.PHONY: signoff signoff-here signoff-checks signoff-run floorplan-check current-check current-check-bad
+
+# Rebuild every result from a clean checkout of HEAD and sign it off
+signoff:
+	rm -rf $(RELEASE_DIR)
+	git clone --quiet --no-local . $(RELEASE_DIR)
+	$(MAKE) -C $(RELEASE_DIR) signoff-here FLOW_CORES=$(FLOW_CORES)
+
+# Build to GDS, then run every check even when one fails
+signoff-here: flow-finish
+	$(MAKE) -k signoff-checks
+
+signoff-checks: signoff-run current-check current-check-bad scan-shift scan-shift-bad xcheck floorplan-check macro-check views
+
+# Run every check of the sign-off command
+signoff-run:
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
+
+# Check the grid's current density against the kit's DC limits
+current-check:
+	openroad -no_init -no_splash -exit -python scripts/check_current.py \
+		$(SIGNOFF_OUT)/ir $(FLOW_RESULTS)/6_final.odb
+
+# Hold the placed design to the floorplan and scan targets
+floorplan-check:
+	openroad -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
+		$(FLOW_RESULTS)/3_place.odb flow/config.mk
+
+.PHONY: scan-shift scan-shift-bad
+
+# Shift a pattern through every scan chain of the routed design
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.odb
+
+# Show that the scan shift fails on a chain with a skipped stage
+scan-shift-bad: flow-place
+	GOOD_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=build/scan/broken_chain.odb \
+		openroad -no_init -no_splash -threads 4 -exit tests/cases/broken_chain/skip_stage.tcl
+	@$(PYTHON) scripts/scan_shift.py build/scan/broken_chain.odb | tee build/scan/broken_chain.log
+	@if grep -q "^scan_shift: FAIL, chain 3, total length" build/scan/broken_chain.log; then \
+	  echo "scan-shift-bad: the check failed on chain 3, as it must"; \
+	else \
+	  echo "scan-shift-bad: the check did not fail on the skipped stage"; exit 1; \
+	fi
+
+# Show that the current density check fails on an overloaded grid
+current-check-bad:
+	$(PYTHON) tests/cases/current_density/overload.py $(SIGNOFF_OUT)/ir build/current_overload
+	@if openroad -no_init -no_splash -exit -python scripts/check_current.py \
+		build/current_overload $(FLOW_RESULTS)/6_final.odb > build/current_overload.log; then \
+	  echo "current-check-bad: the check passed an overloaded grid"; exit 1; \
+	else \
+	  tail -3 build/current_overload.log; \
+	  echo "current-check-bad: the check failed on the overloaded grid, as it must"; \
 	fi

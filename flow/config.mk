@@ -77,13 +77,23 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_RESIZE_TCL               = $(FLOW_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/connect.tcl
 
-# Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
-
 # Clock tree
-# The kit's fanout limit of 8 binds the tree as well.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 binds the tree as well. Timing is repaired in
+# the post-tree hook, after the SRAM taps and with the constraints read again.
+# The flow unsets SDC_FILE by this stage, so the hook gets its own copy.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CHEHALIS_SDC           = $(SDC_FILE)
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
+# Detailed routing and fill
+# Decap cells are left out of the filler list.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair
 export HOLD_SLACK_MARGIN  = 0.05

@@ -16,7 +16,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_CORES) \
 	$(if $(CANDIDATES),CANDIDATES=$(CANDIDATES))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-image flow flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-image flow flow-clean \
+	flow-cts flow-grt flow-route flow-finish flow-gds flow-image-final
 
 # Synthesize (yosys is single-threaded, so four cores are plenty)
 flow-synth:
@@ -53,6 +54,30 @@ flow-image: flow-place
 		openroad -no_init -no_splash -exit flow/image.tcl
 	klayout -zz -r flow/image.py -rd boxes_file=$(FLOW_WORK)/boxes.txt \
 		-rd png_file=$(FLOW_WORK)/place.png -rd title=$(FLOW_VARIANT)
+
+# Build the clock trees, tap the SRAMs and repair setup and hold
+flow-cts: flow-place
+	$(ORFS) cts
+
+# Route globally with repair, then in detail with fill cells
+flow-grt: flow-cts
+	$(ORFS) grt
+
+flow-route: flow-grt
+	$(ORFS) route
+
+# Write the final database, its reports and the GDS
+flow-finish: flow-route
+	$(ORFS) finish
+
+flow-gds: flow-finish
+
+# Draw the routed layout by unit
+flow-image-final: flow-finish
+	IMAGE_ODB=$(FLOW_RESULTS)/6_final.odb IMAGE_BOXES=$(FLOW_WORK)/boxes_final.txt \
+		openroad -no_init -no_splash -exit flow/image.tcl
+	klayout -zz -r flow/image.py -rd boxes_file=$(FLOW_WORK)/boxes_final.txt \
+		-rd png_file=$(FLOW_WORK)/final.png -rd title=$(FLOW_VARIANT)
 
 # Run the flow that CI runs
 flow: flow-check flow-check-bad
