@@ -10,7 +10,7 @@ include flow/views.mk
 .PHONY: test bench early xcheck xcheck-bad model-test vectors vectors-check macro-check macro-check-bad
 
 # Run the checks that CI runs
-test: model-test vectors-check macro-check-bad bench flow early xcheck xcheck-bad macro-check
+test: model-test vectors-check macro-check-bad bench flow early scan-shift-place scan-shift-bad xcheck xcheck-bad macro-check
 	@echo "make test: every check passed"
 
 # Build and run the testbench through the sign-off command
@@ -89,11 +89,15 @@ floorplan-check:
 	openroad -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
 		$(FLOW_RESULTS)/3_place.odb flow/config.mk
 
-.PHONY: scan-shift scan-shift-bad
+.PHONY: scan-shift scan-shift-place scan-shift-bad
 
 # Shift a pattern through every scan chain of the routed design
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.odb
+
+# Shift a pattern through every scan chain of the placed design
+scan-shift-place: flow-place
+	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/3_place.odb
 
 # Show that the scan shift fails on a chain with a skipped stage
 scan-shift-bad: flow-place

@@ -3,10 +3,14 @@
 include = "signoff/chehalis_gzc.limits.toml"
 design = "design.json"
 
+# Flow run to judge
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/base/results/1_2_yosys.v"
-odb = "build/flow/base/results/6_final.odb"
-gds = "build/flow/base/results/6_final.gds"
+synth = "build/flow/$variant/results/1_2_yosys.v"
+odb = "build/flow/$variant/results/6_final.odb"
+gds = "build/flow/$variant/results/6_final.gds"
 
 # Modes
 [[mode]]
