@@ -91,7 +91,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CHEHALIS_SDC           = $(SDC_FILE)
 
 # Global routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # Detailed routing and fill
 # Decap cells are left out of the filler list.
