@@ -100,7 +100,23 @@ parasitics for ``g1``), 5% derates and the sign-off uncertainties.
      - 2.80
 
 After ``cts1`` the SRAM write and read enables broke the SRAM's 0.6 ns
-input slew limit (up to 1.23 ns) and three store outputs stood at their
-0.06 pF limit. The tree step runs no design repair; global routing's
-``repair_design`` took these to zero in ``g1``. No run in this record was
-routed in detail.
+input slew limit (up to 1.23 ns), and three store outputs stood at their
+0.06 pF limit. The tree step runs no design repair, and global routing's
+repair did not clear them all: on ``g1``'s database 27 SRAM inputs still
+had edges over 0.5 ns, the worst a write enable at 1.86 ns on a 1.1 mm net
+from an ``sg13g2_buf_1`` with eight loads.
+
+.. code-block:: text
+
+   u_lane3.u_bank.u_sram_lo.u_macro/A_WEN    0.60    1.86   -1.26 (VIOLATED)
+
+A further ``repair_design`` on that database mended them, but it also split
+the nets whose loads are mostly antenna diodes (fanout 28 on one net, 20 of
+them diodes), and WNS fell to -1.05 ns. ``flow/grt_post.tcl`` instead gives
+the SRAM pins of each such net an ``sg13g2_buf_4`` of its own outside the
+pin-edge halo and repairs hold once more. On ``g1``'s database that left no
+slew miss, WNS -0.20 ns and hold +0.04 ns, with two nets 0.02 pF over their
+0.30 pF limit because of their antenna diodes. ``insert_buffer`` crashed in
+the detailed placer there, and a second incremental route crashed the global
+router, so the hook makes the buffers through the database and runs one
+incremental route. No run in this record was routed in detail.
