@@ -299,3 +299,28 @@ are on TopMetal2. Nothing on Metal5 enters the keep-out, so only TopMetal1
 and TopMetal2 cross it. Static IR drop must stay within 3% of 1.2 V (36 mV)
 on each rail at the workload's power, with the grid inside the kit's DC
 current limits.
+
+Clock tree and routing
+----------------------
+
+Both clocks enter on the south edge. The tree is built with the kit's fanout
+limit of 8 at every level and a buffer every 200 um on the trunk, which gives
+a mean register arrival of 2.33 ns at the slow corner. Clock gates sit one
+level above their registers, so a gated branch is balanced against the free
+branches by delay buffers at the root of the register tree.
+
+The SRAM clock pins are kept out of the tree. Once it is built, each SRAM is
+given its own buffer just outside its pin-edge halo, fed from the ungated
+part of the tree at the point that clocks the SRAM 0.4 to 0.6 ns ahead of
+the mean register arrival at the slow corner. The flow stops if no such
+point exists. The constraints are read again with the tree, so that port
+budgets count from the registers' mean arrival, and setup and hold are then
+repaired at the slow and fast corners together.
+
+Before global routing a diode is placed below every SRAM input that a cell
+drives, because the SRAM's abstract carries no antenna data. After global
+routing any SRAM input whose edge is slower than 0.5 ns gets a buffer of its
+own outside the halo, since the SRAM allows 0.6 ns and its inputs have
+several nanoseconds of setup to spare. Signals route on Metal2 to Metal5 with
+the global router's capacity reduced by 65% on Metal2, 50% on Metal3 and 15%
+above, and the free rows are filled with plain fill cells.

@@ -78,6 +78,8 @@ flow-image-final: flow-finish
 		openroad -no_init -no_splash -exit flow/image.tcl
 	klayout -zz -r flow/image.py -rd boxes_file=$(FLOW_WORK)/boxes_final.txt \
 		-rd png_file=$(FLOW_WORK)/final.png -rd title=$(FLOW_VARIANT)
+	klayout -zz -r flow/image_gds.py -rd gds_file=$(FLOW_RESULTS)/6_final.gds \
+		-rd png_file=$(FLOW_WORK)/routed.png
 
 # Run the flow that CI runs
 flow: flow-check flow-check-bad

@@ -15,8 +15,11 @@ foreach blockage [$block getBlockages] {
   puts $out "keepout [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]"
 }
 
-# Write every instance with its unit
+# Write every instance but fill with its unit
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
   set box [$inst getBBox]
   set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
