@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	$(if $(CANDIDATES),CANDIDATES=$(CANDIDATES))
 
 .PHONY: flow-synth flow-floorplan flow-place flow-check flow-check-bad flow-image flow flow-clean \
-	flow-cts flow-grt flow-route flow-finish flow-gds flow-image-final
+	flow-cts flow-grt flow-route flow-finish flow-gds flow-eco flow-eco-stage flow-image-final
 
 # Synthesize (yosys is single-threaded, so four cores are plenty)
 flow-synth:
@@ -71,6 +71,25 @@ flow-finish: flow-route
 	$(ORFS) finish
 
 flow-gds: flow-finish
+
+# Repair the routed design's last timing misses as an ECO
+# The ECO is a variant of its own that starts from another run's final
+# database, and its result is reported and streamed like a flow run.
+ECO_FROM   ?= base
+ECO_SOURCE ?= build/flow/$(ECO_FROM)/results
+flow-eco:
+	mkdir -p build/flow/eco/results
+	cp $(ECO_SOURCE)/6_final.odb build/flow/eco/results/5_eco_in.odb
+	cp $(ECO_SOURCE)/6_final.sdc build/flow/eco/results/5_eco_in.sdc
+	cp $(ECO_SOURCE)/1_2_yosys.v build/flow/eco/results/1_2_yosys.v
+	$(MAKE) --no-print-directory FLOW_VARIANT=eco flow-eco-stage
+
+flow-eco-stage:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
+	test -s $(FLOW_RESULTS)/5_eco_in_fast.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	test -s $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_report do-gds
 
 # Draw the routed layout by unit
 flow-image-final: flow-finish

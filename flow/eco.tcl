@@ -1,0 +1,78 @@
+# Chehalis-GZC timing ECO on the routed design
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+set block [ord::get_db_block]
+
+# Time with the extracted wires of each corner
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(RESULTS_DIR)/5_eco_in_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/5_eco_in_fast.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Note every cell's place and master
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair setup, then hold, on the routed wires
+# Setup is repaired by sizing and pin swaps only. Buffering a routed net stops
+# the resizer (RSZ-0074), and without the router tracking changed nets a pin
+# swap crashes it.
+remove_fillers
+global_route -start_incremental
+repair_timing_helper -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing_helper -hold
+
+# Legalize only new and resized cells
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Clear the wires of every net on a changed cell
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# Route the changed nets and fill again
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+check_antennas
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,15 @@
+# Chehalis-GZC parasitics for the ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_in.odb 5_eco_in.sdc
+
+# Extract at each corner
+# The extraction rules are nominal, so the slow corner takes 12% more and the
+# fast corner 12% less capacitance, as the sign-off timing does. Extraction
+# changes the wires it reads, so this session never writes the database.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/5_eco_in_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $::env(RESULTS_DIR)/5_eco_in_fast.spef
