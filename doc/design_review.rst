@@ -176,13 +176,22 @@ Status
 ------
 
 Every testbench run that the table names passes, and so do the sign-off
-command's bench, coverage and mutant checks (``make bench``). The runs for
-R7, R8 and R9 are the placement checks of flow run ``base``: the floorplan
-check reports 52.2% of the free rows filled by the scan netlist before
-repair and finds no cell, row or Metal1 to Metal5 shape in the keep-out, and
-it fails on a copy with a macro moved into the keep-out. The congestion part
-of R8 waits for global routing. R11 waits for the clock tree and hold
-repair, and stands as a miss until that run exists. For R13 and R17, placed
-setup at the slow corner is -0.32 ns in run ``base2``, within the placement
-target of -0.37 ns, and the store paths are not among the worst; timing
-after the clock tree and routing has not been run.
+command's bench, coverage and mutant checks. The runs for R7, R8 and R9 are
+the placement checks: the floorplan check reports 52.2% of the free rows
+filled by the scan netlist before repair and finds no cell, row or Metal1 to
+Metal5 shape in the keep-out, and it fails on a copy with a macro moved into
+the keep-out. For R8, global routing of run ``release`` has no overflow,
+with Metal2 and Metal3 at 60% and 61% of their reduced capacity.
+
+For R11, the SRAM clock pins are clocked 0.47 to 0.55 ns ahead of the mean
+register arrival at the slow corner, and hold was met at both corners after
+the clock tree and after global routing (+0.04 ns). With the sign-off
+command's extraction, seven SRAM data inputs of lane 1 still miss hold at
+the slow corner by up to 0.12 ns and twelve at the fast corner by up to
+0.05 ns (run ``release``), so R11 stands as a miss.
+
+For R13 and R17, placed setup was -0.40 ns and setup after the clock tree
+-0.09 ns, but the sign-off command's timing of the routed layout misses by
+1.14 ns at the slow corner, with the bank controller's write flag into the
+finder's pixel gate as the worst path. The store paths are not among the
+worst. The cause and the next steps are in the record of run ``release``.

@@ -29,5 +29,5 @@ for name, number, color in layers:
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1200, 970)
+view.save_image(png_file, 900, 728)
 print(f"Wrote {png_file}")

@@ -2,11 +2,12 @@ Flow runs
 =========
 
 Each run lives in ``build/flow/<run>`` and is made with ``make flow-check
-FLOW_VARIANT=<run>`` (``flow-synth`` for the synthesis-only runs). Timing is
-at the slow corner with 5% derates and 0.22 ns of setup uncertainty, with
-ideal clocks and placement parasitics. Area is the standard cells at the
-last stage reached, without the SRAMs. Hold, overflow and DRC come from
-stages that no run has reached yet.
+FLOW_VARIANT=<run>`` (``flow-synth`` for the synthesis-only runs), or a later
+flow target for runs that go further. Placement timing is at the slow corner
+with 5% derates and 0.22 ns of setup uncertainty, with ideal clocks and
+placement parasitics. Area is the standard cells at the last stage reached,
+without the SRAMs. DRC is the router's marker count; the kit's deck is in
+the run record.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +103,52 @@ stages that no run has reached yet.
      - 1.050
      - ``bf80ac9`` (RTL of ``9cd30fd``)
 
+   * - ``cts1``
+     - clock tree
+     - -0.58
+     - -2.2
+     - +0.025
+     - not run
+     - not run
+     - 1.725
+     - ``768ec75`` (working tree)
+   * - ``d200``
+     - clock tree, stopped
+     - -0.95
+     - -23
+     - not reached
+     - not run
+     - not run
+     - -
+     - ``768ec75`` (working tree)
+   * - ``d200m``
+     - clock tree
+     - -0.09
+     - -0.23
+     - +0.05
+     - not run
+     - not run
+     - -
+     - ``768ec75`` with 200 um
+   * - ``g1``
+     - global route
+     - -0.20
+     - -0.38
+     - +0.036
+     - 0
+     - not run
+     - 1.751
+     - ``768ec75`` (working tree)
+   * - ``release``
+     - GDS, sign-off
+     - -1.14
+     - -302
+     - -0.12
+     - 0
+     - 0 router markers
+     - 1.714
+     - ``e3f2943``
+
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Runs ``c2`` and ``c2r`` are at the RTL of ``a8aea8d``, and ``base`` at that
 of ``36fb1c6``, whose finder and bank controller differ. Run ``t3`` was made
@@ -113,6 +160,11 @@ threads, with the same figures both times, and decided to back those changes
 out. Run ``base2`` is ``make flow-check flow-image early`` at 8 threads on
 the RTL after that, and repeats run ``ci`` exactly. Its picture is
 ``base2_place.png``.
+
+Runs ``cts1`` to ``g1`` are described in ``cts.rst``, and run ``release``,
+which is ``make signoff`` on a clean clone, in ``release.rst``. From the clock
+tree on, timing is at both corners with propagated clocks; the figures of
+run ``release`` are the sign-off command's, with extracted parasitics.
 
 Records:
 
@@ -127,3 +179,7 @@ Records:
 - ``ci.rst``: the bank update's bin select as Yosys reads it, the first
   placement of RTL that passes the testbench after the timing changes, and
   run ``head``, which backed out the changes of run ``t3``.
+- ``cts.rst``: SRAM clock taps, rebuffer chains, the scan enable's period,
+  the trunk's buffer distance and slow SRAM inputs after global routing.
+- ``release.rst``: the first pass to GDS and the full sign-off run, with the
+  causes of its misses.

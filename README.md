@@ -7,62 +7,63 @@ range result per pixel on an AXI4-Stream port. It is closed flat on IHP
 SG13G2 at 136 MHz with ten `RM_IHPSG13_1P_256x32_c2_bm_bist` SRAMs, which
 replace the five withdrawn 256x64 macros of the original plan.
 
-![Placed layout of run base2](runs/base2_place.png)
+![Routed layout of run release](runs/release_routed.png)
 
-The picture is placement run `base2`: four histogram bank pairs on the west,
-the two descriptor store macros on the north and south edges, lanes 0 and 1
-in the north channel, lanes 2 and 3 in the south channel, and the keep-out
-hatched at the north-east corner. `runs/base.rst` gives the colour key
-(lane 0 blue, lane 1 green, lane 2 orange, lane 3 purple, formatter red).
+The picture is the routed GDS of run `release` (Metal2 red, Metal3 green,
+Metal4 blue, Metal5 orange, the grid's top metals grey): four histogram bank
+pairs on the west, the two descriptor store macros on the north and south
+edges, and the keep-out at the north-east corner. `runs/release_units.png`
+shows the same layout coloured by unit.
 
 ## Status
 
-The design is not signed off. It passes its testbench and the sign-off
-command's function checks, and it has been taken through placement, where
-setup at the slow corner is within the placement target of -0.37 ns. No
-clock tree, hold repair, routing or layout sign-off run exists yet.
+The design is not signed off. It has been taken from RTL to GDS by
+`make signoff` on a clean checkout (run `release`), and the sign-off command
+passes its function, structure, equivalence, crossing, layout, power, IR,
+routing, LVS and DRC checks there. Setup at the slow corner misses by
+1.14 ns, a few SRAM inputs miss hold by up to 0.12 ns, and some pins break
+slew, capacitance and fanout limits. Every miss is listed in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | bench `test=workload` |
-| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | bench `test=workload` |
-| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | bench `test=workload` |
-| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check` over `build/` in CI's run `ci` |
-| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 54,495 at C = 2 (43,403 without buffers and ties) | synthesis `c2` |
-| Core clock, slow corner with OCV | 136 MHz | placed WNS -0.32 ns, TNS -28 ns, ideal clocks (target for placement -0.37 ns) | placement `base2` |
-| Utilization of the free area | 52% at the start | 52.2% before repair (run `base`), 55.5% after repair | placement `base2` |
-| Hold, fast corner | met | not run | |
-| Static IR drop per rail | at most 3% | not run | |
-| DRC and LVS | clean | not run | |
+| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench, run `release` |
+| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench, run `release` |
+| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench, run `release` |
+| Core clock, slow corner with OCV | 136 MHz | WNS -1.14 ns, 871 endpoints, TNS -302 ns | sign-off, run `release` |
+| Hold, every corner | met | -0.12 ns (slow), -0.05 ns (fast), SRAM data inputs of lane 1 | sign-off, run `release` |
+| Static IR drop per rail | at most 3% | 0.13% (1.5 mV) on VDD | sign-off, run `release` |
+| Grid current against the kit's DC limits | within | see `runs/release.rst` | `make current-check`, run `release` |
+| DRC and LVS | clean | see `runs/release.rst` | sign-off, run `release` |
+| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check`, run `release` |
+| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 54,468 synthesized at C = 2, 64,022 routed | run `release` |
+| Utilization of the free area | 52% at the start | 52.2% before placement repair | placement, run `base` |
 
-Bench figures are from `make bench` at commit `bf80ac9` (the same since
-`5c57055`, whose finder adds one cycle to each pixel's result). The cell counts and the
-placement runs are listed in `runs/README.rst` with their commits.
+Run `release` was made at commit `e3f2943` (see `runs/release.rst`).
 
 What is closed:
 
-- The interface, the plan and the review table in `doc/`. Every testbench
-  run that the review table names exists and passes.
-- The RTL at full size, `CANDIDATES` = 2, chosen from the first synthesis
-  (54,495 cells at C = 2, 102,903 at C = 3, 113,404 at C = 4).
-- The testbench (nine runs, about 10 s of simulation in all), with coverage
-  above 90% of lines and branches and 26 of 30 mutants caught.
-- The floorplan, power grid, scan (eight chains, seven on `clk` and one on
-  `ring_clk`) and placement scripts, and the checks that CI runs on them.
-- `signoff run --early` on the placed database: lock, sdc, constrained and
-  exceptions pass.
+- The interface, the plan and the review table in `doc/`.
+- The RTL at full size with `CANDIDATES` = 2. RTL is frozen (see below).
+- The testbench (nine runs), with coverage above 90% of lines and branches
+  and the mutant bars met, all run by the sign-off command and by CI.
+- Floorplan, power grid, scan (eight chains), placement, clock trees with
+  SRAM clock taps, routing on Metal2 to Metal5 with no overflow, antenna
+  repair, fill and GDS, all as scripts in `flow/`.
+- The project's own checks: scan shift through every chain, four-state
+  reset check, floorplan check, withdrawn-shape check, grid current
+  density, each shown to fail on a bad input.
 
-What is open:
+What is open is listed in `signoff/pending`, with the cause and the next step
+for each row in `runs/release.rst`.
 
-- Timing after the clock tree. Placed setup has 0.05 ns of margin against
-  the placement target, with the bank controller's event decode into its
-  update as the worst path, and the SRAM data inputs miss hold by about
-  0.43 ns until the clock tree and hold repair exist (`runs/ci.rst`).
-- The cell count is 70% above the specification's estimate at the smallest
-  legal `CANDIDATES`, so the outline (core 1,843.2 x 1,474.2 um, derived in
-  `doc/plan.rst`) is larger than the plan's first estimate.
-- Clock trees, hold repair, routing, GDS, the full sign-off run, the scan
-  shift simulation and the hand-off views. RTL is not frozen.
+## RTL freeze
+
+RTL is frozen at commit `9cd30fd` (the RTL of every later commit is the same).
+At freeze the synthesized netlist has 54,468 cells with `CANDIDATES` = 2, and
+the outline that the 52% rule gives is a core of 1,843.2 x 1,474.2 um in a die
+of 1,863.36 x 1,496.88 um (derived in `doc/plan.rst`). A later RTL change
+needs a reason from a report, a review or a failing test, given in its commit.
 
 ## Tools
 
@@ -85,17 +86,38 @@ This is the command that CI runs (`.ci/run`). It runs, in order:
 - the withdrawn-shape check on a bad netlist, which must fail,
 - `signoff run signoff/chehalis_gzc.toml --only
   lock,design,bench,coverage,mutants`,
-- the flow through placement with its checks (`make flow`), which stops on
-  an unconstrained endpoint, a constraint that matches nothing, an illegal
-  macro or an unconnected supply, and the floorplan check on the placed
-  design and on a bad copy with a macro in the keep-out,
+- the flow through placement with its checks (`make flow`), and the
+  floorplan check on the placed design and on a bad copy with a macro in
+  the keep-out,
 - `signoff run --early` on the placed database,
+- the scan shift through every chain of the placed design, and once on a
+  copy with a broken chain, which must fail,
 - the four-state reset check in Icarus on the synthesized netlist, and once
   with the resets left unknown, which must fail,
 - the withdrawn-shape check over the sources and the whole build.
 
-A run takes about 25 minutes on 8 cores. `build/` may be a link to a
-folder elsewhere; every result is rebuilt from the committed files.
+A run takes about 35 minutes on 8 cores. `build/` may be a link to a
+folder elsewhere. Every result is rebuilt from the committed files.
+
+## Sign-off and hand-off
+
+```
+make signoff
+```
+
+This clones the committed state into `build/release`, builds it to GDS
+(about 2 hours on 8 cores), and runs there `signoff run` in both modes, the
+grid current density check (and its bad input), the scan shift simulation
+on the routed netlist (and its bad input), the four-state reset check, the
+floorplan check and the withdrawn-shape check, and writes the hand-off views.
+`make views` writes the views of a routed run to `build/views`: GDS, LEF,
+Liberty and SPEF for the slow, fast and typical corners, the netlist with
+and without supply pins, and the SDC of the func mode.
+
+`make flow-eco ECO_FROM=base` repairs the routed design's setup and hold by
+sizing and pin swaps and reroutes the changed nets, as a run of its own
+(`build/flow/eco`). Its sign-off is `signoff run signoff/chehalis_gzc.toml
+-D variant=eco`.
 
 ## Layout of the repository
 
@@ -105,8 +127,8 @@ folder elsewhere; every result is rebuilt from the committed files.
 | `rtl/` | the design, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | reference model and vector generator |
-| `tests/` | vectors, bad inputs for the project's checks, the four-state check |
-| `flow/` | constraints by mode, ORFS settings and Tcl hooks |
-| `scripts/` | withdrawn-shape, floorplan and four-state checks |
-| `signoff/` | sign-off configuration and the locked limits |
-| `runs/` | run table, run records and the layout picture |
+| `tests/` | vectors, benches and bad inputs for the project's own checks |
+| `flow/` | constraints by mode, ORFS settings, Tcl hooks, ECO and hand-off scripts |
+| `scripts/` | withdrawn-shape, floorplan, scan shift, current density and four-state checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `runs/` | run table, run records and layout pictures |
