@@ -183,7 +183,7 @@ Metal5 shape in the keep-out, and it fails on a copy with a macro moved into
 the keep-out. For R8, global routing of run ``release`` has no overflow,
 with Metal2 and Metal3 at 60% and 61% of their reduced capacity.
 
-For R11, the SRAM clock pins are clocked 0.47 to 0.55 ns ahead of the mean
+For R11, the SRAM clock pins are clocked 0.48 to 0.55 ns ahead of the mean
 register arrival at the slow corner, and hold was met at both corners after
 the clock tree and after global routing (+0.04 ns). With the sign-off
 command's extraction, seven SRAM data inputs of lane 1 still miss hold at
