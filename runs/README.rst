@@ -148,6 +148,15 @@ the run record.
      - 0 router markers
      - 1.714
      - ``e3f2943``
+   * - ``eco``
+     - routed ECO, sign-off timing
+     - -1.01
+     - -64
+     - +0.044
+     - -
+     - 0 router markers
+     - -
+     - ``5a824b0``
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Runs ``c2`` and ``c2r`` are at the RTL of ``a8aea8d``, and ``base`` at that
@@ -183,3 +192,5 @@ Records:
   the trunk's buffer distance and slow SRAM inputs after global routing.
 - ``release.rst``: the first pass to GDS and the full sign-off run, with the
   causes of its misses.
+- ``eco.rst``: setup and hold repair on the routed layout of run
+  ``release``, timed as the sign-off command times it.

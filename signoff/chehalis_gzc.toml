@@ -2,6 +2,7 @@
 
 include = "signoff/chehalis_gzc.limits.toml"
 design = "design.json"
+name = "chehalis_gzc-$variant"
 
 # Flow run to judge
 [vars]

@@ -19,27 +19,28 @@ shows the same layout coloured by unit.
 
 The design is not signed off. It has been taken from RTL to GDS by
 `make signoff` on a clean checkout (run `release`), and the sign-off command
-passes its function, structure, equivalence, crossing, layout, power, IR,
-routing, LVS and DRC checks there. Setup at the slow corner misses by
-1.14 ns, a few SRAM inputs miss hold by up to 0.12 ns, and some pins break
-slew, capacitance and fanout limits. Every miss is listed in
-`signoff/pending`.
+passes its function, structure, equivalence, crossing, power, IR, routing
+and LVS checks there. Setup at the slow corner misses by 1.14 ns, a few SRAM
+inputs miss hold by up to 0.12 ns, and some pins break slew, capacitance and
+fanout limits. A timing ECO on that layout (run `eco`) met hold at every
+corner and took setup to -1.01 ns over 307 endpoints. Every miss is listed
+in `signoff/pending`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench, run `release` |
 | First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench, run `release` |
 | Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench, run `release` |
-| Core clock, slow corner with OCV | 136 MHz | WNS -1.14 ns, 871 endpoints, TNS -302 ns | sign-off, run `release` |
-| Hold, every corner | met | -0.12 ns (slow), -0.05 ns (fast), SRAM data inputs of lane 1 | sign-off, run `release` |
+| Core clock, slow corner with OCV | 136 MHz | WNS -1.14 ns, 871 endpoints, TNS -302 ns (`release`); -1.01 ns, 307 endpoints, TNS -64 ns (`eco`) | sign-off, runs `release` and `eco` |
+| Hold, every corner | met | -0.12 ns slow, -0.05 ns fast on SRAM data inputs (`release`); +0.044 ns (`eco`) | sign-off, runs `release` and `eco` |
 | Static IR drop per rail | at most 3% | 0.13% (1.5 mV) on VDD | sign-off, run `release` |
-| Grid current against the kit's DC limits | within | see `runs/release.rst` | `make current-check`, run `release` |
-| DRC and LVS | clean | see `runs/release.rst` | sign-off, run `release` |
-| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check`, run `release` |
+| DRC and LVS | clean | LVS clean; DRC in `runs/release.rst` | sign-off, run `release` |
+| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | CI run of `make test` at `f5d3b76` |
 | Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 54,468 synthesized at C = 2, 64,022 routed | run `release` |
 | Utilization of the free area | 52% at the start | 52.2% before placement repair | placement, run `base` |
 
-Run `release` was made at commit `e3f2943` (see `runs/release.rst`).
+Run `release` was made at commit `e3f2943` and run `eco` with the scripts of
+`5a824b0` (see `runs/release.rst` and `runs/eco.rst`).
 
 What is closed:
 
