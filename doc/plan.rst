@@ -260,7 +260,16 @@ only the lane pins' wires.
 The outline was fitted to the measured scan netlist of ``CANDIDATES`` = 2
 (flow run ``c2``), after the synthesis buffers were removed and the tie
 cells and scan flops put in. The netlist of run ``base`` fills 52.2% of the
-same rows. Fit the outline again from the netlist at RTL freeze.
+same rows.
+
+RTL is frozen at commit ``9cd30fd``. Its synthesized netlist has 54,468
+cells at ``CANDIDATES`` = 2 (run ``release``). Placed in the outline below,
+it fills 55.5% of the free rows after placement repair (CI's run at
+``f5d3b76``), within the 52 +- 5% that the floorplan check holds, so the
+outline stands as the frozen one: a core of 1,843.2 x 1,474.2 um in a die of
+1,863.36 x 1,496.88 um. A later RTL
+change needs a reason from a report, a review or a failing test, given in its
+commit.
 
 .. list-table::
    :header-rows: 1
