@@ -175,6 +175,11 @@ which is ``make signoff`` on a clean clone, in ``release.rst``. From the clock
 tree on, timing is at both corners with propagated clocks; the figures of
 run ``release`` are the sign-off command's, with extracted parasitics.
 
+``signoff.csv`` holds the figures that the sign-off command's ``record``
+check compares. It is written by ``signoff run signoff/chehalis_gzc.toml -D
+variant=eco --only slack,clocks,electrical,antenna,routing,equiv --record``
+and holds run ``eco``'s figures.
+
 Records:
 
 - ``c4.rst``: register arrays kept as flops, and the cell counts that chose

@@ -1,0 +1,5 @@
+name,figure,value
+chehalis_gzc-eco,hold_slack_ns,0.04418
+chehalis_gzc-eco,period_ns,7.352
+chehalis_gzc-eco,setup_slack_ns,-1.00985
+chehalis_gzc-eco,wire_length_um,4.32889e+06
