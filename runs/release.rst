@@ -65,11 +65,26 @@ the slow corner has 12% more capacitance than the flow's nominal rules:
    PASS  ir           2 of 2 items passed, 766 s
    PASS  routing      6 of 6 items passed, 824 s
    PASS  lvs          10 of 10 items passed, 1135 s
+   PASS  drc          3 of 3 items passed, 7370 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL chehalis_gzc (not signed off): 24 passed; failed: rtl, slack, clocks, electrical, record
 
 Bench, coverage, mutants, structure, equivalence with the synthesized
 netlist, gate-level simulation, crossings, constraints, exceptions, power,
-antennas, the grid and the macros passed as well. Static IR drop is 1.5 mV
-(0.13%) on VDD. The full list is in ``signoff/pending``.
+antennas, the grid, the macros and the goals passed as well. DRC ran the
+kit's main and extra rules (two hours) without density. Static IR drop is
+1.5 mV (0.13%) on VDD. The clone's commit had no pending list and no
+recorded figures, so the verdict is FAIL. Every failing item now stands in
+``signoff/pending``.
+
+The project's own checks in the same run:
+
+.. code-block:: text
+
+   Metal1     VDD       0.0486    0.16 um    0.3038       1   30.4%  (138.65, 476.615) (on no wire or pin)
+   check_current: every segment and via is within its limit
+   current-check-bad: the check failed on the overloaded grid, as it must
+   scan_shift: PASS, 8 chains and 9915 scan flops of .../release/build/flow/base/results/6_final.odb
 
 Causes
 ------

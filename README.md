@@ -19,8 +19,8 @@ shows the same layout coloured by unit.
 
 The design is not signed off. It has been taken from RTL to GDS by
 `make signoff` on a clean checkout (run `release`), and the sign-off command
-passes its function, structure, equivalence, crossing, power, IR, routing
-and LVS checks there. Setup at the slow corner misses by 1.14 ns, a few SRAM
+passes its function, structure, equivalence, crossing, power, IR, routing,
+DRC and LVS checks there. Setup at the slow corner misses by 1.14 ns, a few SRAM
 inputs miss hold by up to 0.12 ns, and some pins break slew, capacitance and
 fanout limits. A timing ECO on that layout (run `eco`) met hold at every
 corner and took setup to -1.01 ns over 307 endpoints. Every miss is listed
@@ -34,7 +34,8 @@ in `signoff/pending`.
 | Core clock, slow corner with OCV | 136 MHz | WNS -1.14 ns, 871 endpoints, TNS -302 ns (`release`); -1.01 ns, 307 endpoints, TNS -64 ns (`eco`) | sign-off, runs `release` and `eco` |
 | Hold, every corner | met | -0.12 ns slow, -0.05 ns fast on SRAM data inputs (`release`); +0.044 ns (`eco`) | sign-off, runs `release` and `eco` |
 | Static IR drop per rail | at most 3% | 0.13% (1.5 mV) on VDD | sign-off, run `release` |
-| DRC and LVS | clean | LVS clean; DRC in `runs/release.rst` | sign-off, run `release` |
+| DRC and LVS | clean | clean (the kit's main and extra rules; density not checked) | sign-off, run `release` |
+| Grid current against the kit's DC limits | within | 30.4% of the limit at worst (Metal1) | `make current-check`, run `release` |
 | Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | CI run of `make test` at `f5d3b76` |
 | Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 54,468 synthesized at C = 2, 64,022 routed | run `release` |
 | Utilization of the free area | 52% at the start | 52.2% before placement repair | placement, run `base` |
