@@ -85,6 +85,18 @@ The project's own checks in the same run:
    check_current: every segment and via is within its limit
    current-check-bad: the check failed on the overloaded grid, as it must
    scan_shift: PASS, 8 chains and 9915 scan flops of .../release/build/flow/base/results/6_final.odb
+   scan-shift-bad: the check failed on chain 3, as it must
+   xcheck: PASS
+   check_floorplan: every check passed
+   check_macros: PASS
+   views: every view is in build/views
+
+The scan shift passed on the routed netlist with its clock tree. The views
+(GDS, LEF, both netlists, and SPEF and Liberty at the slow, fast and typical
+corners, and the func SDC) were written, and none of them was read back by
+another tool in this run. ``make signoff`` ended with an error only because
+the sign-off verdict was FAIL. It took about 4 hours 50 minutes, of which
+the full sign-off run took 2 hours 3 minutes, most of it in DRC.
 
 Causes
 ------
