@@ -95,7 +95,7 @@ The scan shift passed on the routed netlist with its clock tree. The views
 (GDS, LEF, both netlists, and SPEF and Liberty at the slow, fast and typical
 corners, and the func SDC) were written, and none of them was read back by
 another tool in this run. ``make signoff`` ended with an error only because
-the sign-off verdict was FAIL. It took about 4 hours 50 minutes, of which
+the sign-off verdict was FAIL. It took about 4 hours 30 minutes, of which
 the full sign-off run took 2 hours 3 minutes, most of it in DRC.
 
 Causes
