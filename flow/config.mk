@@ -31,6 +31,13 @@ export TYP_LIB_FILES   = $(KIT_CELLS)/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT_SRA
 export LIB_FILES       = $(SLOW_LIB_FILES)
 export CORNERS         = slow fast
 
+# Wire parasitics at each corner, scaled to the sign-off extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# Cells kept out of synthesis and repair
+# sg13g2_buf_1 built fanout trees of 1.2 to 1.7 ns edges on long nets.
+export DONT_USE_CELLS = sg13g2_buf_1
+
 # Synthesis
 # The area script of ABC gives faster logic on this kit than its delay script.
 export SYNTH_SCRIPT           = $(FLOW_DIR)/synth.tcl
@@ -67,10 +74,8 @@ export UTILIZATION_TARGET    = 52
 export UTILIZATION_TOLERANCE = 5
 
 # Placement
-# Timing-driven placement is off, because it fails on this kit once scan
-# flops are in.
-export PLACE_DENSITY                 = 0.60
-export GPL_TIMING_DRIVEN             = 0
+export PLACE_DENSITY                 ?= 0.60
+export GPL_TIMING_DRIVEN             ?= 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
@@ -84,6 +89,7 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/connect.tcl
 # taps and with the constraints read again. The flow unsets SDC_FILE by this
 # stage, so the hook gets its own copy.
 export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   ?= 60
 export CTS_BUF_DISTANCE       = 200
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
@@ -99,5 +105,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair
-export HOLD_SLACK_MARGIN  = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+# Slew and capacitance are repaired 20% inside the Liberty limits, which the
+# sign-off holds at every corner.
+export HOLD_SLACK_MARGIN  ?= 0.05
+export SETUP_SLACK_MARGIN ?= 0.0
+export SLEW_MARGIN        ?= 20
+export CAP_MARGIN         ?= 20

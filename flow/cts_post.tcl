@@ -7,6 +7,73 @@ source /opt/signoff/sdc.tcl
 # Save the bare tree
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
+# Split tree buffers over the fanout limit
+# The builder gives a small tree's root 16 branches, against the kit's limit
+# of 8. Each such buffer gets a twin on the same input, and the loads are
+# shared between the two by position, so the tree keeps its depth.
+set fanout_limit 8
+set split_pass 0
+while {1} {
+  set crowded {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver ne "" && [llength $loads] > $fanout_limit && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      lappend crowded [list $net $driver $loads]
+    }
+  }
+  if {![llength $crowded] || [incr split_pass] > 4} {
+    break
+  }
+  foreach entry $crowded {
+    lassign $entry net driver loads
+    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads {
+      lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set size [expr {int(ceil([llength $keyed] / double($groups)))}]
+    set input_net [[$driver findITerm A] getNet]
+    for {set group 1} {$group < $groups} {incr group} {
+      set name [$driver getName]_split$group
+      set twin [odb::dbInst_create $block [$driver getMaster] $name]
+      lassign [$driver getLocation] x y
+      $twin setLocation $x $y
+      $twin setPlacementStatus PLACED
+      set twin_net [odb::dbNet_create $block ${name}_net]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect $input_net
+      [$twin findITerm X] connect $twin_net
+      foreach item [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        set iterm [lindex $item 1]
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+    }
+    puts "Split [$driver getName]: [llength $loads] loads over $groups buffers"
+  }
+}
+global_connect
+
 # Propagate the built tree
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

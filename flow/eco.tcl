@@ -66,13 +66,26 @@ dict for {name net} $nets {
 puts "ECO: [dict size $nets] nets to route again"
 global_route -end_incremental
 
-# Route the changed nets and fill again
+# Route the changed nets
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+
+# Repair antennas on the rerouted nets
+# Longer detours break the ratio again on a few nets, so each round of diodes
+# is followed by another detailed route, up to three rounds.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+  incr antenna_rounds
+}
+if {[check_antennas]} {
+  utl::warn FLW 930 "Antenna violations remain after $antenna_rounds rounds of repair."
+}
+
+# Fill again
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-check_antennas
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

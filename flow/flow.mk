@@ -100,6 +100,12 @@ flow-image-final: flow-finish
 	klayout -zz -r flow/image_gds.py -rd gds_file=$(FLOW_RESULTS)/6_final.gds \
 		-rd png_file=$(FLOW_WORK)/routed.png
 
+# Count cells and utilization of the free rows at every stage reached
+.PHONY: cell-area
+cell-area:
+	openroad -no_init -no_splash -threads 4 -exit -python scripts/cell_area.py \
+		$(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb))
+
 # Run the flow that CI runs
 flow: flow-check flow-check-bad
 

@@ -1,0 +1,30 @@
+# Chehalis-GZC wire parasitics by corner
+
+# Scale the platform's values to the sign-off extraction
+# The platform's layer values follow the kit's nominal extraction rules. The
+# sign-off timing takes 12% more capacitance at the slow corner and 12% less
+# at the fast one, and 20 ohm for each cut of Via1 to Via4 (the technology
+# LEF's value, where the platform has 2). Repair that sees nominal loads
+# leaves the slow corner short by about 0.5 ns on this block.
+set layer_rc {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+set via_rc {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3}
+set cap_scale [dict create slow 1.12 fast 0.88]
+
+foreach name $::env(CORNERS) {
+  set scale [expr {[dict exists $cap_scale $name] ? [dict get $cap_scale $name] : 1.0}]
+  foreach {layer resistance capacitance} $layer_rc {
+    set_layer_rc -corner $name -layer $layer -resistance $resistance \
+      -capacitance [expr {$capacitance * $scale}]
+  }
+  foreach {via resistance} $via_rc {
+    set_layer_rc -corner $name -via $via -resistance $resistance
+  }
+  set_wire_rc -corner $name -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+  set_wire_rc -corner $name -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+}
