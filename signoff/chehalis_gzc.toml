@@ -99,3 +99,8 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 22.0]
 output_ns = [0.0, 22.0]
+
+# Result order: a formatter that takes the same lane again fails the bench
+[[fault]]
+patch = "tests/cases/result_rotation/reverse_round_robin.patch"
+fails = "bench:run/test=core_reset"
