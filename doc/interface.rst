@@ -317,7 +317,8 @@ and ``ambient`` is still ``A``.
 
 Beats leave in completion order, taken round robin from the lanes that have
 a result, so the order of pixels within a frame is free and a receiver must
-sort by ``pixel``. ``res_tuser`` is high on a frame's first beat and
+sort by ``pixel``. Each lane completes its results in pixel order (0 to 31),
+so the beats of one lane within a frame come in that order. ``res_tuser`` is high on a frame's first beat and
 ``res_tlast`` on its 128th. Every frame gives exactly 128 beats, one for each
 global pixel, and no beat of a later frame leaves before a frame's 128th. A
 result stalled by ``res_tready`` lengthens the lane's final readout and the
