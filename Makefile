@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/chehalis_gzc.toml
 
 include flow/flow.mk
+include flow/correlate.mk
 include flow/views.mk
 
 .PHONY: test bench early xcheck xcheck-bad model-test vectors vectors-check macro-check macro-check-bad

@@ -5,11 +5,12 @@ load_design 5_eco_in.odb 5_eco_in.sdc
 
 # Extract at each corner
 # The extraction rules are nominal, so the slow corner takes 12% more and the
-# fast corner 12% less capacitance, as the sign-off timing does. Extraction
+# fast corner 12% less capacitance, as the sign-off timing does. Each factor
+# applies to the extracted values, not to the last adjusted ones. Extraction
 # changes the wires it reads, so this session never writes the database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $::env(RESULTS_DIR)/5_eco_in_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $::env(RESULTS_DIR)/5_eco_in_fast.spef

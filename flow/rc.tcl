@@ -1,17 +1,18 @@
 # Chehalis-GZC wire parasitics by corner
 
-# Scale the platform's values to the sign-off extraction
-# The platform's layer values follow the kit's nominal extraction rules. The
-# sign-off timing takes 12% more capacitance at the slow corner and 12% less
-# at the fast one, and 20 ohm for each cut of Via1 to Via4 (the technology
-# LEF's value, where the platform has 2). Repair that sees nominal loads
-# leaves the slow corner short by about 0.5 ns on this block.
+# Scale the fitted values to the sign-off corners
+# The layer capacitances are a least-squares fit of the kit's nominal
+# extraction against routed length on each layer, over the signal nets of run
+# release. The platform's values put half the real capacitance on Metal5,
+# where the long nets run. The sign-off timing takes 12% more capacitance at
+# the slow corner and 12% less at the fast one, and 20 ohm for each cut of
+# Via1 to Via4 (the technology LEF's value, where the platform has 2).
 set layer_rc {
   Metal1 8.54576E-03 1e-10
-  Metal2 2.53519E-03 1.69121E-04
-  Metal3 1.54329E-03 1.82832E-04
-  Metal4 6.31424E-04 1.66454E-04
-  Metal5 6.84051E-04 8.57431E-05
+  Metal2 2.53519E-03 1.25E-04
+  Metal3 1.54329E-03 1.63E-04
+  Metal4 6.31424E-04 1.46E-04
+  Metal5 6.84051E-04 1.72E-04
 }
 set via_rc {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3}
 set cap_scale [dict create slow 1.12 fast 0.88]
