@@ -1,0 +1,576 @@
+Chehalis-GZC integration
+========================
+
+Chehalis-GZC is the gate-zoom controller of the lidar receiver die. It takes
+TDC hits from the front end on four event lanes, returns gate descriptors to
+the front end on four descriptor lanes, and sends one range result per pixel
+to the point-cloud DSP on a 64-bit AXI4-Stream port. A serial register ring on
+its own 20 MHz clock carries the configuration in and the status out. You
+receive it as a hard block of 1,863.36 x 1,496.88 um on IHP SG13G2,
+implemented flat for 136 MHz with ten ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs inside. It
+has one supply pair (``VDD`` and ``VSS``, 1.2 V) and routes its signals on
+Metal2 to Metal5.
+
+Every figure in this guide comes from run ``release`` (``make signoff`` on a
+clean checkout at commit ``e3f2943``) unless another run is named. The block
+is not signed off yet, and the figures will be replaced by those of the final
+run. What the ports do is specified in the interface specification, which this
+guide does not repeat.
+
+Pins
+----
+
+Positions are measured from the block's south-west corner to the centre of
+the pin. Signal pins are 0.2 x 0.72 um, on Metal3 on the west and east edges
+and on Metal2 on the south edge. The north edge has no pin, and no pin lies
+within 150 um of the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Position (um)
+     - Clock
+     - Input and output delay (ns)
+   * - west
+     - ``evt0_*``, ``dsc0_*``
+     - y 998.3 to 1,309.1
+     - ``clk``
+     - 2.9
+   * - west
+     - ``evt1_*``, ``dsc1_*``
+     - y 879.1 to 1,072.3
+     - ``clk``
+     - 2.9
+   * - west
+     - ``evt2_*``, ``dsc2_*``
+     - y 494.3 to 617.8
+     - ``clk``
+     - 2.9
+   * - west
+     - ``evt3_*``, ``dsc3_*``
+     - y 296.1 to 619.5
+     - ``clk``
+     - 2.9
+   * - east
+     - ``res_tvalid``, ``res_tready``, ``res_tdata``, ``res_tlast``,
+       ``res_tuser``
+     - y 368.3 to 584.2
+     - ``clk``
+     - 3.7
+   * - south
+     - ``clk``
+     - x 621.6
+     - 
+     - 
+   * - south
+     - ``rst_n``
+     - x 1,241.8
+     - asynchronous
+     - 
+   * - south
+     - ``ring_clk``, ``ring_load``, ``ring_sdo``
+     - x 1,538.4, 1,539.4, 1,540.3
+     - ``ring_clk``
+     - 22.0
+   * - south
+     - ``ring_sdi``
+     - x 1,681.4
+     - ``ring_clk``
+     - 22.0
+   * - south
+     - ``ring_rst_n``
+     - x 1,700.6
+     - asynchronous
+     - 
+   * - south
+     - ``scan_en``, ``scan_mode``
+     - x 11.0, 1,702.6
+     - ``clk``
+     - 2.0
+   * - south
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 490.1 to 1,701.6 (Scan below)
+     - ``clk``, chain 7 ``ring_clk``
+     - 2.0
+   * - west and east
+     - ``VDD``, ``VSS``
+     - TopMetal2 strap ends (Power grid below)
+     - 
+     - 
+
+The lane pins of lanes 0 and 1 are interleaved in the span of the north lane
+channel, and those of lanes 2 and 3 in the span of the south one. The
+budgets are the specification's, and the scan ports' 2.0 ns is the tester's.
+Each budget is the largest delay outside the block, counted from the block's
+reference clock edge (Clocks below). An input must arrive within that time
+after the edge, and an output leaves the block early enough to give the
+receiver that much of the cycle before the next edge, after the 0.22 ns of
+setup uncertainty. The minimum input and output delay is 0 ns on every port,
+so an input must not change before the edge, and the block never changes an
+output before it. The functional ports keep these budgets in the shift mode.
+
+The block was timed with the following drivers and loads. Your drivers must
+be at least as strong, and your loads no larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Driver or load
+   * - ``clk``, ``ring_clk``
+     - driven by ``sg13g2_buf_8``
+   * - every other input, resets and scan inputs included
+     - driven by ``sg13g2_buf_4``
+   * - every output
+     - 10 fF of wire and receiver pins
+
+Most input pins load less than 12 fF in the slow Liberty view. The clock and
+reset pins, ``ring_load`` and ``scan_mode`` load 0.18 to 0.32 pF there, and
+the event kind bits (``evtN_data[23:22]``) up to 0.25 pF.
+
+Data and valid inputs are captured in a flop next to the pin, and outputs
+leave from a flop next to the pin. The exceptions are ``dscN_ready`` and
+``res_tready``, which drive the load enable of their output register through
+one mux level and a buffer tree. They are the tightest inputs.
+
+.. list-table:: Port slack in the func mode, run ``release`` (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, slow corner
+     - Hold, fast corner
+   * - ``evtN_valid``
+     - 0.439
+     - 0.339
+   * - ``evtN_data``
+     - 1.366
+     - 0.086
+   * - ``dscN_ready``
+     - -0.378
+     - 0.548
+   * - ``res_tready``
+     - 0.354
+     - 0.116
+   * - lane outputs
+     - 1.788
+     - 0.154
+   * - result stream outputs
+     - 2.381
+     - 0.165
+   * - ring ports
+     - over 24
+     - 0.400
+
+The ready inputs of the other three lanes pass with 0.15 to 0.44 ns. The miss
+on ``dsc2_ready`` is one of the setup misses listed under Open items.
+
+Clocks
+------
+
+``clk`` runs at 136 MHz (7.352 ns) and ``ring_clk`` at 20 MHz (50 ns). The
+two are asynchronous, and every crossing between them is synchronized inside
+the block. In the shift mode both run at 20 MHz. Each clock enters on the
+south edge as a single net and is buffered inside the block.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the pin. The sign-off command picks the register clock
+pin nearest that mean as the reference of every port budget. At the slow
+corner these are ``u_lane1.u_bank_ctrl.read_data_q[21]`` for ``clk`` and
+``u_ring.status_mirror[21]`` for ``ring_clk``. The SDC among the views names
+the reference register of each clock.
+
+.. list-table:: Clock arrival after the pin, run ``release`` (ns)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, mean
+     - ``ring_clk``, mean
+     - ``ring_clk``, reference
+     - ``clk`` port registers, largest offset from the mean
+   * - slow, 1.08 V, 125 C
+     - 2.168
+     - 1.025
+     - 1.057
+     - 0.215
+   * - typical, 1.20 V, 25 C
+     - 1.403
+     - 0.677
+     - 0.703
+     - 0.142
+   * - fast, 1.32 V, -40 C
+     - 0.972
+     - 0.478
+     - 0.495
+     - 0.100
+
+For ``clk`` the reference register lies within 1 ps of the mean. The
+figures are the same in the shift mode. Balance your clock tree so that the
+front end and DSP registers that talk to the block are clocked at the
+``clk`` pin's arrival plus the mean arrival above. Any skew left between them
+and the block's reference comes out of the outside share of the cycle.
+
+Your clock source must meet the specification's clock uncertainty of 0.22 ns
+for setup and 0.05 ns for hold, which the block's timing already contains,
+and its edge at each clock pin must be no slower than an ``sg13g2_buf_8``
+driving that pin gives.
+
+Resets and start-up
+-------------------
+
+``rst_n`` resets the core on ``clk`` and ``ring_rst_n`` the register ring on
+``ring_clk``, both active low. No other reset exists. Each is asserted
+asynchronously and released through a two-stage synchronizer, so the logic
+leaves reset on the second rising edge of its clock after the pin rises.
+Neither pin needs a timing relation to its clock. Inside the block each is
+bounded by one core period (7.352 ns) and has no hold check. With
+``scan_mode`` high both synchronizers are bypassed and the pins reach the
+flops directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Clears
+     - Keeps
+     - After release
+   * - ``rst_n``
+     - lanes, histograms, the frame in progress, both configuration copies,
+       status
+     - ring shift register and shadow
+     - Ports stay closed until an enabled configuration is committed. A
+       valid shadow is sent again without a new ``ring_load``, and an
+       enabled one restarts the block.
+   * - ``ring_rst_n``
+     - ring shift register, shadow, shadow-valid bit, transfer in flight
+     - the core's configuration, and the core runs on
+     - The first shift or load takes place on the third rising ``ring_clk``
+       edge after the pin rises.
+
+While ``rst_n`` is low every ready output and every valid output is low, and
+the result stream starts again with a frame's first beat (``res_tuser``). The
+rules are in the interface specification, section Resets.
+
+The two resets may be released in either order. The testbench releases
+``ring_rst_n`` first and ``rst_n`` a few cycles later. A normal start is:
+
+1. Hold ``scan_mode`` and ``scan_en`` low, start both clocks, and assert
+   both resets.
+2. Release both resets. The ring ignores the first two rising ``ring_clk``
+   edges after ``ring_rst_n`` rises.
+3. Shift the 64-bit configuration with ``enable`` set into the ring, and
+   raise ``ring_load`` for one ``ring_clk`` edge.
+4. The block commits the configuration, sends the first frame's coarse gates
+   on every descriptor lane, and raises ``evtN_ready``.
+5. The front end starts each frame on every lane with a frame-start event.
+
+Register ring and frame start
+-----------------------------
+
+The ring is a 64-bit shift register per block between ``ring_sdi`` and
+``ring_sdo``, chained with the rings of other blocks. Each rising
+``ring_clk`` edge with ``ring_load`` low shifts it one bit towards bit 0, and
+``ring_sdo`` shows bit 0 from a flop, so the host shifts bit 0 first. An edge
+with ``ring_load`` high does not shift. It copies the register into the
+configuration shadow and loads the status snapshot to be shifted out next.
+``ring_sdi`` and ``ring_load`` are sampled on the rising edge and ``ring_sdo``
+changes after it, each with 22 ns of the 50 ns period left to your side of
+the ring. A loaded configuration reaches the core in under five ``ring_clk``
+cycles and takes effect at a frame boundary. The fields and the transfer are
+given in the interface specification, sections Register ring and
+Configuration transfer.
+
+A frame begins when the front end sends a frame-start event (kind 2) on every
+lane. While a lane waits for it, ``evtN_ready`` is high and every other event
+is discarded and counted. From a frame's last pass-end marker until its 128th
+result has been transferred, the event ports stay closed. The event word and
+the order of events are given in the interface specification, sections Event
+lanes and Turnaround.
+
+Scan
+----
+
+Every flop is a scan flop, on one of eight chains. Chains 0 to 6 are on
+``clk`` and chain 7 on ``ring_clk``, and no chain mixes the clocks, so the
+chains need no lockup latch and the clocks may have any phase to each other
+in the shift mode. The scan shift simulation of run ``release`` shifted every
+chain of the routed netlist at 20 MHz and measured the lengths below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_in`` at x (um)
+     - ``scan_out`` at x (um)
+   * - 0
+     - ``clk``
+     - 1,391
+     - 1,660.3
+     - 1,501.0
+   * - 1
+     - ``clk``
+     - 1,392
+     - 1,524.0
+     - 1,378.1
+   * - 2
+     - ``clk``
+     - 1,392
+     - 1,358.9
+     - 1,208.2
+   * - 3
+     - ``clk``
+     - 1,392
+     - 1,189.9
+     - 1,147.7
+   * - 4
+     - ``clk``
+     - 1,392
+     - 1,122.7
+     - 1,346.4
+   * - 5
+     - ``clk``
+     - 1,392
+     - 1,445.3
+     - 493.9
+   * - 6
+     - ``clk``
+     - 1,392
+     - 490.1
+     - 1,701.6
+   * - 7
+     - ``ring_clk``
+     - 172
+     - 1,469.3
+     - 1,500.0
+
+The 9,915 flops load in 1,392 shift cycles (69.6 us at 20 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - ``rst_n``, ``ring_rst_n``
+   * - func
+     - 0
+     - 0
+     - 136 MHz and 20 MHz
+     - functional
+   * - shift
+     - 1
+     - 1
+     - both 20 MHz
+     - held high
+   * - capture
+     - 1
+     - 0
+     - from the tester
+     - from the tester, straight to the flops
+
+``scan_mode`` is static. Set it before the first shift and keep it for the
+whole test. Every clock gate takes ``scan_en`` as its test enable, so every
+gate is open in the shift mode. Drive ``scan_en`` like the other scan inputs,
+within 2 ns after a shift edge. The flow times its fanout over six core
+periods (44.1 ns), so it has settled before the next shift edge, and the
+sign-off holds it constant in each mode. The sign-off covers the func and
+shift modes. Capture has no constraints of its own, and the project has
+neither generated test patterns nor simulated a capture.
+
+Keep-out
+--------
+
+A keep-out of 150 x 150 um at the north-east corner of the core is left for
+the die's temperature and process monitor. It spans x 1,703.28 to 1,853.28 um
+and y 1,335.54 to 1,485.54 um, which leaves 10.08 um of block margin to its
+east and 11.34 um to its north. It holds no cell and no row, and the layout
+has a placement blockage and a routing obstruction on Metal1 to Metal5 over
+it.
+
+Only the block's grid crosses it: two ``VDD`` and two ``VSS`` straps on
+TopMetal1 (vertical) and as many on TopMetal2 (horizontal), joined by TopVia2.
+The monitor and its wiring must therefore stay on Metal1 to Metal5. The GDS
+of run ``release`` has no shape on Metal1 to Metal5 in the keep-out or in the
+margins beside it, and only the TopMetal2 strap ends in the east margin, so
+the monitor's wires can leave the block outline to the north or east.
+
+Power grid, IR drop and fill
+----------------------------
+
+The supply pins are the ends of horizontal TopMetal2 straps, 2.2 um wide,
+that run the full width of the block at a pitch of 75.6 um for each net. The
+19 ``VDD`` straps and 20 ``VSS`` straps alternate, 37.8 um apart, and end in
+a pin on both the west and the east edge. Connect every strap at both edges,
+because the block's IR analysis held every strap end at the supply.
+
+The specification allows 3% of static IR drop per rail (36 mV at 1.2 V), and
+the block's drop and the chip's add. The block's own drop, at the workload
+power under Power below, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop, run ``release``
+     - Left to the chip grid
+   * - ``VDD``
+     - 1.50 mV (0.13%)
+     - 34.5 mV (2.87%)
+   * - ``VSS``
+     - 1.17 mV (0.10%)
+     - 34.8 mV (2.90%)
+
+Your grid must keep the drop from the chip's supply to the block's strap ends
+within the right-hand column. The block's figures are estimates, because
+the power they rest on is. The block's grid current is at most 30.4% of the
+kit's DC limit (Metal1), from the project's current check in run
+``release``.
+
+The GDS contains filler cells in the rows, but no metal or active fill. Its
+DRC (the kit's main and extra rules, clean in run ``release``) ran without
+the density rules. You must fill the block area and check density at the
+chip level. The SRAMs were checked as black boxes in DRC and LVS.
+
+The LEF abstract has no antenna data, so your router cannot see the gates
+behind the block's inputs. Put an antenna diode (``sg13g2_antennanp``) beside
+each block input on the net that drives it.
+
+Power
+-----
+
+The sign-off command computed the power of run ``release`` at the typical
+corner (1.20 V, 25 C) with the activity of the testbench's sustained
+workload run (``test=workload``), which lasted 169.55 us at 136 MHz. Every
+pin was annotated. The activity comes from a simulation without cell delays,
+so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - clock network
+     - 23.30
+   * - ten SRAMs
+     - 23.28
+   * - flops
+     - 10.94
+   * - logic
+     - 3.93
+   * - total
+     - 61.44
+   * - of which leakage
+     - 0.02
+
+The workload used 10.4 uJ. Only the typical corner was analysed, and the
+SRAMs' share rests on the kit's Liberty model of the macro, so every figure
+in this section is an estimate, as is the IR drop built on it.
+
+Open items
+----------
+
+The block is not signed off. Every miss of the sign-off stands in
+``signoff/pending`` with its figure. In plain words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run ``release``
+     - After the timing ECO (run ``eco``)
+     - What it means for you
+   * - Setup at the slow corner
+     - -1.14 ns over 871 endpoints, TNS -301.6 ns
+     - -1.01 ns over 307 endpoints, TNS -64.4 ns
+     - The block does not yet run at 136 MHz at the slow corner, and
+       ``dsc2_ready`` misses its budget there. From the WNS, run ``release``
+       would meet setup at about 8.5 ns (118 MHz). The typical and fast
+       corners pass.
+   * - Hold
+     - -0.12 ns slow, -0.07 ns typical, -0.05 ns fast, SRAM data inputs of
+       lane 1
+     - met
+     - Internal to the block.
+   * - Slew
+     - 30 pins over at the slow corner, worst 3.07 ns against 2.51 ns, and
+       one SRAM input at 0.53 ns against 0.48 ns at typical
+     - 28 pins over
+     - Internal. Long nets have small drivers.
+   * - Capacitance
+     - 28 pins over at the slow corner, worst 380.5 fF against 300 fF
+     - 25 pins over
+     - Internal, with the same cause.
+   * - Fanout
+     - 4 clock tree buffers with 16 loads against 8
+     - the same
+     - Internal to the clock trees.
+   * - Clock pin slew
+     - 5 of 9,915 register clock pins at 159.7 ps against 150 ps at typical
+     - 3 pins at 160.7 ps
+     - Internal to the clock trees.
+   * - Antennas
+     - none
+     - 4 nets over the ratio of 200, worst 388 on Metal4
+     - The ECO's rerouting does not yet repair antennas.
+   * - RTL check
+     - the sign-off command cannot read the RTL
+     - not run
+     - A fault of the check. Gate-level simulation of the testbench on the
+       final netlist and the equivalence of the final and synthesized
+       netlists passed in its place.
+   * - Recorded figures
+     - none
+     - recorded
+     - Bookkeeping, with no effect on the views.
+
+The ECO database was checked for timing, electrical limits, routing, antennas
+and equivalence only. The views below are those of run ``release``.
+
+Views
+-----
+
+``make views`` writes the hand-off views of a routed run into
+``build/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``chehalis_gzc.gds``
+     - routed layout with the SRAMs' layout merged in
+   * - LEF abstract
+     - ``chehalis_gzc.lef``
+     - pins, supply pins on TopMetal2, obstructions over the block, with the
+       keep-out left free on Metal1 to Metal5
+   * - Liberty
+     - ``chehalis_gzc_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - func-mode timing model, one corner each, written without the port
+       drivers and loads
+   * - SPEF
+     - ``chehalis_gzc_slow.spef``, ``_fast.spef``, ``_typ.spef``
+     - parasitics from the platform's rules, capacitance scaled by 1.12 at
+       slow and 0.88 at fast
+   * - netlists
+     - ``chehalis_gzc.v``, ``chehalis_gzc.pg.v``
+     - without filler, tap and antenna cells, and with every cell and its
+       supply pins
+   * - SDC
+     - ``chehalis_gzc_func.sdc`` and the shift mode's
+     - constraints of each mode, with every port budget resolved against
+       the reference register of its clock
+
+The fast corner pairs the cells at -40 C with the SRAM view at -55 C, the
+kit's only fast view of the macro. For flat timing of the chip, read the
+netlist, the SPEF of each corner and the SDC.
+
+The views of run ``release`` differ from this list in two points. Its LEF
+obstructs the whole outline on every layer, keep-out included, and only the
+func SDC was written, against the slow corner's reference registers. ``make views-readback`` is being added to read every
+view back into the tools, and no view of run ``release`` has been read back.
