@@ -74,7 +74,7 @@ signoff:
 signoff-here: flow-finish
 	$(MAKE) -k signoff-checks
 
-signoff-checks: signoff-run current-check current-check-bad scan-shift scan-shift-bad xcheck floorplan-check macro-check views
+signoff-checks: signoff-run current-check current-check-bad scan-shift scan-shift-bad xcheck floorplan-check macro-check views views-readback views-readback-bad
 
 # Run every check of the sign-off command
 signoff-run:

@@ -5,25 +5,9 @@ set view $::env(VIEWS_VIEW)
 set folder $::env(VIEWS_DIR)
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "slow"}]
 
-# Pick the corner's libraries
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
-set cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
-switch $corner {
-  slow {
-    set libraries [list ${cells}_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib]
-    set capacitance_scale 1.12
-  }
-  fast {
-    set libraries [list ${cells}_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]
-    set capacitance_scale 0.88
-  }
-  typ {
-    set libraries [list ${cells}_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib]
-    set capacitance_scale 1.0
-  }
-  default {
-    error "unknown corner $corner, expected slow, fast or typ"
-  }
+source flow/views_corners.tcl
+if {![dict exists $libraries $corner]} {
+  error "unknown corner $corner, expected [join [dict keys $libraries] {, }]"
 }
 
 read_db $::env(VIEWS_ODB)
@@ -40,22 +24,22 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "views: $view from $::env(VIEWS_ODB) ([expr {$routed ? "routed" : "placed"}])"
 
-switch $view {
-  lef {
-    write_abstract_lef -bloat_occupied_layers $folder/$design.lef
-  }
-
-  netlist {
-    # Leave out fill, decap and antenna cells
-    set physical {}
-    foreach library [[ord::get_db] getLibs] {
-      foreach master [$library getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
-          lappend physical [$master getName]
-        }
+proc masters_of_type {types} {
+  set names {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[$master getType] in $types} {
+        lappend names [$master getName]
       }
     }
-    write_verilog -remove_cells $physical $folder/$design.v
+  }
+  return $names
+}
+
+switch $view {
+  netlist {
+    # Leave out fill, decap and antenna cells
+    write_verilog -remove_cells [masters_of_type {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}] $folder/$design.v
   }
 
   pg_netlist {
@@ -72,53 +56,53 @@ switch $view {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
-    # Scale capacitance to the corner
-    # The platform rules are nominal. The slow corner takes 12% more and the
-    # fast corner 12% less capacitance, as an allowance for interconnect spread.
-    adjust_rc -res_factor 1.0 -cc_factor $capacitance_scale -gndc_factor $capacitance_scale
+    adjust_rc -res_factor 1.0 -cc_factor [dict get $capacitance_scales $corner] -gndc_factor [dict get $capacitance_scales $corner]
     write_spef $folder/${design}_$corner.spef
+
+    # Drop the antenna cells' pins
+    # The netlist leaves the diodes out, and the kit gives them no timing view.
+    puts [exec python3 flow/views_spef.py $folder/${design}_$corner.spef {*}[masters_of_type CORE_ANTENNACELL]]
   }
 
   liberty {
     # Load this corner alone
-    foreach library $libraries {
+    foreach library [dict get $libraries $corner] {
       read_liberty $library
     }
     if {$routed} {
       read_spef $folder/${design}_$corner.spef
     }
 
-    # Drop the port drivers and loads
+    # Read the constraints without port drivers, loads or reference pins
     # write_timing_model folds the SDC's set_driving_cell into every arc from an
     # input and its set_load into every output table, and the top sets both again.
-    proc set_driving_cell {args} {}
-    proc set_load {args} {}
-
-    set ::clock_tree_built $routed
-    read_sdc flow/constraints/func.sdc
+    source flow/views_ports.tcl
+    read_port_constraints $folder/${design}_func.sdc
     if {!$routed} {
       source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
       estimate_parasitics -placement
     }
     write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+
+    # Measure what the derates cost each port
+    # write_timing_model writes nominal arcs. A top's derates reach the model's
+    # delay arcs but not its checks, so each input check is widened by the
+    # difference between this port's derated and nominal slack.
+    set measured $folder/logs/${design}_$corner
+    write_port_slacks $measured.derated.tsv
+    foreach side {early late} {
+      set_timing_derate -$side -cell_delay 1.0
+      set_timing_derate -$side -net_delay 1.0
+    }
+    write_port_slacks $measured.nominal.tsv
+    puts [exec python3 flow/views_liberty.py $folder/${design}_$corner.lib $measured.derated.tsv $measured.nominal.tsv]
   }
 
   sdc {
-    # Resolve the SDC at the slow corner
-    # at_mean_arrival names a register clock pin as each port budget's reference,
-    # and the written file holds the one picked at the slow corner.
-    foreach library $libraries {
-      read_liberty $library
-    }
-    if {$routed} {
-      read_spef $folder/${design}_$corner.spef
-    }
-    set ::clock_tree_built $routed
-    read_sdc flow/constraints/func.sdc
-    write_sdc -no_timestamp $folder/${design}_func.sdc
+    source flow/views_sdc.tcl
   }
 
   default {
-    error "unknown view $view, expected lef, netlist, pg_netlist, spef, liberty or sdc"
+    error "unknown view $view, expected netlist, pg_netlist, spef, liberty or sdc"
   }
 }
