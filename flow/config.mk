@@ -105,9 +105,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair
-# Slew and capacitance are repaired 20% inside the Liberty limits, which the
-# sign-off holds at every corner.
-export HOLD_SLACK_MARGIN  ?= 0.05
-export SETUP_SLACK_MARGIN ?= 0.0
+# The margins cover the estimate's error against the sign-off extraction on a
+# routed layout (runs/correlation.rst). With the fitted layer values the
+# global-route estimate reads setup 0.11 ns optimistic at the median of the
+# failing endpoints and 0.38 ns at the 90th percentile, and fast-corner hold
+# within 0.1 ns on 95% of the endpoints under 0.1 ns. Slew and capacitance
+# are repaired 20% inside the Liberty limits, which the sign-off holds at
+# every corner.
+export HOLD_SLACK_MARGIN  ?= 0.1
+export SETUP_SLACK_MARGIN ?= 0.3
 export SLEW_MARGIN        ?= 20
 export CAP_MARGIN         ?= 20

@@ -77,6 +77,10 @@ flow-gds: flow-finish
 # database, and its result is reported and streamed like a flow run.
 ECO_FROM   ?= base
 ECO_SOURCE ?= build/flow/$(ECO_FROM)/results
+
+# The ECO times with the sign-off extraction itself, so its margins are small
+ECO_SETUP_MARGIN ?= 0.02
+ECO_HOLD_MARGIN  ?= 0.03
 flow-eco:
 	mkdir -p build/flow/eco/results
 	cp $(ECO_SOURCE)/6_final.odb build/flow/eco/results/5_eco_in.odb
@@ -87,7 +91,8 @@ flow-eco:
 flow-eco-stage:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
 	test -s $(FLOW_RESULTS)/5_eco_in_fast.spef
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_report do-gds
 
