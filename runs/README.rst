@@ -3,11 +3,18 @@ Flow runs
 
 Each run lives in ``build/flow/<run>`` and is made with ``make flow-check
 FLOW_VARIANT=<run>`` (``flow-synth`` for the synthesis-only runs), or a later
-flow target for runs that go further. Placement timing is at the slow corner
-with 5% derates and 0.22 ns of setup uncertainty, with ideal clocks and
-placement parasitics. Area is the standard cells at the last stage reached,
-without the SRAMs. DRC is the router's marker count; the kit's deck is in
-the run record.
+flow target for runs that go further. Timing is at the slow corner with 5%
+derates and 0.22 ns of setup uncertainty. At placement the clocks are ideal
+and the parasitics are placement estimates. From the clock tree on, clocks
+are propagated at both corners, and up to global routing the parasitics are
+the flow's estimates. Runs up to ``eco`` used the platform's nominal wire
+values, and runs from ``a60`` on the values of ``flow/rc.tcl``, which are
+scaled to the sign-off extraction. Figures of runs made by ``make signoff``
+are the sign-off command's. Area is the standard cells at the last stage
+reached, without the SRAMs and fill cells, and utilization is that area over
+the free rows (1.890 mm2), both from ``make cell-area``. Runs whose
+database was not kept show ``not kept``. DRC is the router's marker count;
+the kit's deck is in the run record.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +27,7 @@ the run record.
      - Overflow
      - DRC
      - Area (mm2)
+     - Utilization
      - Commit
    * - ``c4``
      - synthesis (C = 4)
@@ -29,6 +37,7 @@ the run record.
      - not run
      - not run
      - 1.488
+     - -
      - ``8c87a38``
    * - ``c3``
      - synthesis (C = 3)
@@ -38,6 +47,7 @@ the run record.
      - not run
      - not run
      - 1.367
+     - -
      - ``8c87a38``
    * - ``c2``
      - placement
@@ -47,6 +57,7 @@ the run record.
      - not run
      - not run
      - 1.034
+     - 54.7%
      - ``bb23463``
    * - ``c2r``
      - placement
@@ -56,6 +67,7 @@ the run record.
      - not run
      - not run
      - 1.048
+     - 55.4%
      - ``bb23463`` with ``repair_place.tcl``
    * - ``base``
      - placement
@@ -65,6 +77,7 @@ the run record.
      - not run
      - not run
      - 1.050
+     - 55.5%
      - ``f1c5b26``
    * - ``t3``
      - placement
@@ -74,6 +87,7 @@ the run record.
      - not run
      - not run
      - 1.070
+     - 56.6%
      - ``33d4e4a``
    * - ``ci``
      - placement
@@ -83,6 +97,7 @@ the run record.
      - not run
      - not run
      - 1.050
+     - not kept
      - ``9cd30fd``, 6 threads
    * - ``head``
      - placement
@@ -92,6 +107,7 @@ the run record.
      - not run
      - not run
      - 1.064
+     - not kept
      - ``f3dfa66``, 6 and 8 threads
    * - ``base2``
      - placement
@@ -101,8 +117,8 @@ the run record.
      - not run
      - not run
      - 1.050
+     - not kept
      - ``bf80ac9`` (RTL of ``9cd30fd``)
-
    * - ``cts1``
      - clock tree
      - -0.58
@@ -110,7 +126,8 @@ the run record.
      - +0.025
      - not run
      - not run
-     - 1.725
+     - 1.246
+     - 65.9%
      - ``768ec75`` (working tree)
    * - ``d200``
      - clock tree, stopped
@@ -120,6 +137,7 @@ the run record.
      - not run
      - not run
      - -
+     - -
      - ``768ec75`` (working tree)
    * - ``d200m``
      - clock tree
@@ -128,7 +146,8 @@ the run record.
      - +0.05
      - not run
      - not run
-     - -
+     - 1.210
+     - 64.0%
      - ``768ec75`` with 200 um
    * - ``g1``
      - global route
@@ -137,7 +156,8 @@ the run record.
      - +0.036
      - 0
      - not run
-     - 1.751
+     - 1.256
+     - 66.4%
      - ``768ec75`` (working tree)
    * - ``release``
      - GDS, sign-off
@@ -146,7 +166,8 @@ the run record.
      - -0.12
      - 0
      - 0 router markers
-     - 1.714
+     - 1.219
+     - 64.5%
      - ``e3f2943``
    * - ``eco``
      - routed ECO, sign-off timing
@@ -155,10 +176,75 @@ the run record.
      - +0.044
      - -
      - 0 router markers
-     - -
+     - 1.224
+     - 64.8%
      - ``5a824b0``
+   * - ``a60``
+     - placement
+     - -0.43
+     - -14.3
+     - not run
+     - not run
+     - not run
+     - 1.031
+     - 54.6%
+     - ``e555d61`` without timing-driven placement
+   * - ``atd``
+     - placement
+     - +0.16
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.013
+     - 53.6%
+     - ``e555d61`` (frozen RTL)
+   * - ``a70``
+     - placement, stopped
+     - -0.85
+     - -
+     - not run
+     - not run
+     - not run
+     - -
+     - -
+     - ``e555d61`` at density 0.70
+   * - ``b1``
+     - global route
+     - -0.45
+     - -1.37
+     - +0.03
+     - 0
+     - not run
+     - 1.251
+     - 66.2%
+     - ``e555d61``
+   * - ``b3``
+     - global route
+     - +0.03
+     - 0
+     - +0.06
+     - 0
+     - not run
+     - 1.273
+     - 67.4%
+     - ``751ca59`` with the margins of ``292e471``
+   * - ``b4``
+     - clock tree
+     - -0.33
+     - -2.26
+     - +0.05
+     - not run
+     - not run
+     - 1.246
+     - 65.9%
+     - ``b1`` without a cluster diameter
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
+Earlier versions of this table gave the flow's design area from the clock
+tree on (1.725, 1.751 and 1.714 mm2 for ``cts1``, ``g1`` and ``release``),
+which counts the ten SRAMs too. Those rows now hold the standard cells
+alone.
 Runs ``c2`` and ``c2r`` are at the RTL of ``a8aea8d``, and ``base`` at that
 of ``36fb1c6``, whose finder and bank controller differ. Run ``t3`` was made
 with ``make flow-place``, so the floorplan check was not run on it. Run
@@ -199,3 +285,11 @@ Records:
   causes of its misses.
 - ``eco.rst``: setup and hold repair on the routed layout of run
   ``release``, timed as the sign-off command times it.
+- ``rtl_rework.rst``: per-entry registers that the ``rtl`` check can read,
+  and copies of the registers that fanned out across a lane.
+- ``correlation.rst``: the flow's timing against the sign-off command's on
+  one routed layout, and the layer values and margins that follow.
+- ``closure.rst``: runs ``a60`` to ``b4``, setup by class, timing-driven
+  placement, tie sharing, tree fanout, margins and the cost of the clock
+  derates.
+- ``views.rst``: the hand-off views and their read-back.
