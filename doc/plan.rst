@@ -269,7 +269,11 @@ it fills 55.5% of the free rows after placement repair (CI's run at
 outline stands as the frozen one: a core of 1,843.2 x 1,474.2 um in a die of
 1,863.36 x 1,496.88 um. A later RTL
 change needs a reason from a report, a review or a failing test, given in its
-commit.
+commit. One such change followed the first sign-off run, at commit
+``18714ad``: the register arrays that the ``rtl`` check could not read became
+per-entry registers, and the registers behind the worst setup classes got a
+copy per consumer (``runs/rtl_rework.rst``). The function and the outline
+are unchanged, and the netlist has 10,549 flops against 9,915.
 
 .. list-table::
    :header-rows: 1
@@ -313,10 +317,13 @@ Clock tree and routing
 ----------------------
 
 Both clocks enter on the south edge. The tree is built with the kit's fanout
-limit of 8 at every level and a buffer every 200 um on the trunk, which gives
-a mean register arrival of 2.33 ns at the slow corner. Clock gates sit one
-level above their registers, so a gated branch is balanced against the free
-branches by delay buffers at the root of the register tree.
+limit of 8 at every level, leaf clusters at most 60 um across and a buffer
+every 200 um on the trunk. Clock gates sit one level above their registers,
+so a gated branch is balanced against the free branches by delay buffers at
+the root of the register tree. With about 1,200 of 10,500 registers clocked
+without a gate, that puts the mean register arrival near 3.1 ns at the slow
+corner. The builder gives a small tree's root 16 branches, so every tree
+buffer over 8 loads gets a twin on the same input once the tree is built.
 
 The SRAM clock pins are kept out of the tree. Once it is built, each SRAM is
 given its own buffer just outside its pin-edge halo, fed from the ungated
@@ -325,6 +332,13 @@ the mean register arrival at the slow corner. The flow stops if no such
 point exists. The constraints are read again with the tree, so that port
 budgets count from the registers' mean arrival, and setup and hold are then
 repaired at the slow and fast corners together.
+
+Every timing step from placement on uses wire values fitted to the kit's
+extraction and scaled as the sign-off timing scales them (1.12 times the
+capacitance at the slow corner, 0.88 at the fast one). Before routing these
+are estimates, which read setup up to 0.38 ns optimistic on nine failing
+endpoints in ten, so setup is repaired to a margin of 0.3 ns and hold to
+0.1 ns. Placement is timing-driven.
 
 Before global routing a diode is placed below every SRAM input that a cell
 drives, because the SRAM's abstract carries no antenna data. After global

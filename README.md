@@ -61,7 +61,12 @@ for each row in `runs/release.rst`.
 
 ## RTL freeze
 
-RTL is frozen at commit `9cd30fd` (the RTL of every later commit is the same).
+RTL is frozen at commit `9cd30fd`. It changed once since, at `18714ad`, for
+two results of run `release`: the `rtl` check could not read the register
+arrays, and single registers fanned out across a lane on the worst setup
+paths. The arrays are now per-entry registers and those registers have a
+copy per consumer, with the function and outline unchanged
+(`runs/rtl_rework.rst`).
 At freeze the synthesized netlist has 54,468 cells with `CANDIDATES` = 2, and
 the outline that the 52% rule gives is a core of 1,843.2 x 1,474.2 um in a die
 of 1,863.36 x 1,496.88 um (derived in `doc/plan.rst`). A later RTL change
