@@ -570,7 +570,15 @@ The fast corner pairs the cells at -40 C with the SRAM view at -55 C, the
 kit's only fast view of the macro. For flat timing of the chip, read the
 netlist, the SPEF of each corner and the SDC.
 
-The views of run ``release`` differ from this list in two points. Its LEF
-obstructs the whole outline on every layer, keep-out included, and only the
-func SDC was written, against the slow corner's reference registers. ``make views-readback`` is being added to read every
-view back into the tools, and no view of run ``release`` has been read back.
+The Liberty model's setup and hold checks at the inputs already hold the
+block's own 5% derates, and its delay arcs are nominal. Apply your top's
+derates to the model's delay arcs only, or the block's share is counted
+twice at the inputs.
+
+``make views-readback`` reads every view back: the GDS in KLayout against
+the LEF, the LEF and Liberty placed as a macro in OpenROAD and timed at its
+ports, and the netlist, SPEF and SDC in OpenSTA against the sign-off slack.
+``make views-readback-bad`` shows each read-back failing on a bad copy of
+its view. The results of these read-backs on run ``release``'s layout are
+in ``runs/views.rst``. The views of run ``release`` itself, written before
+these scripts, obstructed the keep-out in the LEF and had only the func SDC.
