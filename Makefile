@@ -7,11 +7,12 @@ CONFIG := signoff/chehalis_gzc.toml
 include flow/flow.mk
 include flow/correlate.mk
 include flow/views.mk
+include tests/formal/formal.mk
 
 .PHONY: test bench early xcheck xcheck-bad model-test vectors vectors-check macro-check macro-check-bad
 
 # Run the checks that CI runs
-test: model-test vectors-check macro-check-bad bench flow early scan-shift-place scan-shift-bad xcheck xcheck-bad macro-check
+test: model-test vectors-check macro-check-bad bench formal formal-bad flow early scan-shift-place scan-shift-bad xcheck xcheck-bad macro-check
 	@echo "make test: every check passed"
 
 # Build and run the testbench through the sign-off command
