@@ -27,6 +27,54 @@ global_route -start_incremental
 repair_timing_helper -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing_helper -hold
 
+# Split buffers over the fanout limit
+# Repair leaves a few buffers with more than the kit's 8 loads, and the
+# resizer cannot buffer a routed net. Each such buffer gets a twin on the
+# same input, the loads other than antenna diodes are shared by position,
+# and both nets are routed again below.
+set fanout_limit 8
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode_master} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $fanout_limit || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+    continue
+  }
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set name [$driver getName]_split
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  lassign [$driver getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block ${name}_net]
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  foreach item [lrange $keyed $half end] {
+    set iterm [lindex $item 1]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lappend split_nets $net
+  puts "Split [$driver getName]: [llength $loads] loads over 2 buffers"
+}
+global_connect
+
 # Legalize only new and resized cells
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -56,6 +104,9 @@ foreach inst [$block getInsts] {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach net $split_nets {
+  dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
   set wire [$net getWire]
