@@ -93,6 +93,9 @@ This is the command that CI runs (`.ci/run`). It runs, in order:
 - the withdrawn-shape check on a bad netlist, which must fail,
 - `signoff run signoff/chehalis_gzc.toml --only
   lock,design,bench,coverage,mutants`,
+- the proofs that the three surviving mutants change no output
+  (`make formal`, `tests/formal/README.rst`), and each proof once with a
+  weakened property, which must fail,
 - the flow through placement with its checks (`make flow`), and the
   floorplan check on the placed design and on a bad copy with a macro in
   the keep-out,
@@ -103,7 +106,7 @@ This is the command that CI runs (`.ci/run`). It runs, in order:
   with the resets left unknown, which must fail,
 - the withdrawn-shape check over the sources and the whole build.
 
-A run takes about 35 minutes on 8 cores. `build/` may be a link to a
+A run takes about 40 minutes on 8 cores. `build/` may be a link to a
 folder elsewhere. Every result is rebuilt from the committed files.
 
 ## Sign-off and hand-off
