@@ -183,15 +183,14 @@ Metal5 shape in the keep-out, and it fails on a copy with a macro moved into
 the keep-out. For R8, global routing of run ``release`` has no overflow,
 with Metal2 and Metal3 at 60% and 61% of their reduced capacity.
 
-For R11, the SRAM clock pins are clocked 0.48 to 0.55 ns ahead of the mean
-register arrival at the slow corner, and hold was met at both corners after
-the clock tree and after global routing (+0.04 ns). With the sign-off
-command's extraction, seven SRAM data inputs of lane 1 still miss hold at
-the slow corner by up to 0.12 ns and twelve at the fast corner by up to
-0.05 ns (run ``release``), so R11 stands as a miss.
+For R11, the SRAM clock pins are clocked 0.4 to 0.6 ns ahead of the mean
+register arrival at the slow corner. In run ``release2`` every SRAM input
+meets hold at every corner with the sign-off command's extraction, so R11
+is met there. Four scan data inputs of a register (not an SRAM) miss hold
+by 0.021 ns at the fast corner.
 
-For R13 and R17, placed setup was -0.40 ns and setup after the clock tree
--0.09 ns, but the sign-off command's timing of the routed layout misses by
-1.14 ns at the slow corner, with the bank controller's write flag into the
-finder's pixel gate as the worst path. The store paths are not among the
-worst. The cause and the next steps are in the record of run ``release``.
+For R13 and R17, run ``release`` missed setup by 1.14 ns at the slow corner.
+With wire values correlated to the sign-off extraction, timing-driven
+placement, copies of the fanout registers and repair margins, run
+``release2`` meets setup at every corner (+0.039 ns at the slow corner), so
+both are met. The causes and fixes are in ``runs/closure.rst``.

@@ -239,6 +239,16 @@ the kit's deck is in the run record.
      - 1.246
      - 65.9%
      - ``b1`` without a cluster diameter
+   * - ``release2``
+     - GDS, sign-off
+     - +0.039
+     - 0
+     - -0.021
+     - 0
+     - 0 router markers, kit deck clean
+     - 1.273
+     - 67.4%
+     - ``292e471``
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Earlier versions of this table gave the flow's design area from the clock
@@ -293,3 +303,5 @@ Records:
   placement, tie sharing, tree fanout, margins and the cost of the clock
   derates.
 - ``views.rst``: the hand-off views and their read-back.
+- ``release2.rst``: ``make signoff`` with the closure settings, and its
+  verdict.

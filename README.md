@@ -7,57 +7,62 @@ range result per pixel on an AXI4-Stream port. It is closed flat on IHP
 SG13G2 at 136 MHz with ten `RM_IHPSG13_1P_256x32_c2_bm_bist` SRAMs, which
 replace the five withdrawn 256x64 macros of the original plan.
 
-![Routed layout of run release](runs/release_routed.png)
+![Routed layout of run release2](runs/release2_routed.png)
 
-The picture is the routed GDS of run `release` (Metal2 red, Metal3 green,
+The picture is the routed GDS of run `release2` (Metal2 red, Metal3 green,
 Metal4 blue, Metal5 orange, the grid's top metals grey): four histogram bank
 pairs on the west, the two descriptor store macros on the north and south
-edges, and the keep-out at the north-east corner. `runs/release_units.png`
-shows the same layout coloured by unit.
+edges, and the keep-out at the north-east corner.
 
 ## Status
 
-The design is not signed off. It has been taken from RTL to GDS by
-`make signoff` on a clean checkout (run `release`), and the sign-off command
-passes its function, structure, equivalence, crossing, power, IR, routing,
-DRC and LVS checks there. Setup at the slow corner misses by 1.14 ns, a few SRAM
-inputs miss hold by up to 0.12 ns, and some pins break slew, capacitance and
-fanout limits. A timing ECO on that layout (run `eco`) met hold at every
-corner and took setup to -1.01 ns over 307 endpoints. Every miss is listed
-in `signoff/pending`.
+The design is not signed off. Run `release2` (`make signoff` on a clean
+clone of commit `292e471`) meets setup at every corner, the slew,
+capacitance, fanout and clock slew limits, DRC, LVS, IR and every function
+check. Hold misses by 0.021 ns on four scan data inputs at the fast corner,
+and the `rtl` check reports 40 register bits and 64 SRAM inputs that it
+cannot match to the RTL. Both stand in `signoff/pending`, with their causes
+in `runs/release2.rst`.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench, run `release` |
-| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench, run `release` |
-| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench, run `release` |
-| Core clock, slow corner with OCV | 136 MHz | WNS -1.14 ns, 871 endpoints, TNS -302 ns (`release`); -1.01 ns, 307 endpoints, TNS -64 ns (`eco`) | sign-off, runs `release` and `eco` |
-| Hold, every corner | met | -0.12 ns slow, -0.05 ns fast on SRAM data inputs (`release`); +0.044 ns (`eco`) | sign-off, runs `release` and `eco` |
-| Static IR drop per rail | at most 3% | 0.13% (1.5 mV) on VDD | sign-off, run `release` |
-| DRC and LVS | clean | clean (the kit's main and extra rules; density not checked) | sign-off, run `release` |
-| Grid current against the kit's DC limits | within | 30.4% of the limit at worst (Metal1) | `make current-check`, run `release` |
-| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | CI run of `make test` at `f5d3b76` |
-| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 54,468 synthesized at C = 2, 64,022 routed | run `release` |
-| Utilization of the free area | 52% at the start | 52.2% before placement repair | placement, run `base` |
+| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench, run `release2` |
+| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench, run `release2` |
+| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench, run `release2` |
+| Core clock, slow corner with OCV | 136 MHz | WNS +0.039 ns, no failing endpoint | sign-off, run `release2` |
+| Hold, every corner | met | -0.021 ns at the fast corner, 4 endpoints; +0.029 ns slow, +0.005 ns typical | sign-off, run `release2` |
+| Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 129 ps (150 allowed) | sign-off, run `release2` |
+| Static IR drop per rail | at most 3% | 0.13% (1.59 mV) on VDD | sign-off, run `release2` |
+| DRC and LVS | clean | clean (the kit's main and extra rules; density not checked) | sign-off, run `release2` |
+| Grid current against the kit's DC limits | within | 30.2% of the limit at worst (Metal1) | `make current-check`, run `release2` |
+| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check`, run `release2` |
+| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,565 synthesized at C = 2, 62,778 routed (2,204 tie cells) | run `release2` |
+| Utilization of the free area | 52% at the start | 53.6% at placement, 67.4% routed | runs `atd` and `release2` |
+| Outline | die at most 2,789,300 um2, aspect 1.2 to 1.3 | 2,789,226 um2, 1.245 | sign-off goals, run `release2` |
 
-Run `release` was made at commit `e3f2943` and run `eco` with the scripts of
-`5a824b0` (see `runs/release.rst` and `runs/eco.rst`).
+Power at the workload is 65.8 mW at the typical corner (run `release2`), an
+estimate, since it rests on the SRAM's Liberty model and zero-delay
+activity.
 
 What is closed:
 
-- The interface, the plan and the review table in `doc/`.
-- The RTL at full size with `CANDIDATES` = 2. RTL is frozen (see below).
+- The interface, the plan, the review table and the integration notes in
+  `doc/`.
+- The RTL at full size with `CANDIDATES` = 2.
 - The testbench (nine runs), with coverage above 90% of lines and branches
-  and the mutant bars met, all run by the sign-off command and by CI.
-- Floorplan, power grid, scan (eight chains), placement, clock trees with
-  SRAM clock taps, routing on Metal2 to Metal5 with no overflow, antenna
-  repair, fill and GDS, all as scripts in `flow/`.
+  and the mutant bars met, all run by the sign-off command and by CI. The
+  three surviving mutants are proved to change no output (`make formal`).
+- Floorplan, power grid, scan (eight chains), timing-driven placement, clock
+  trees with SRAM clock taps, routing on Metal2 to Metal5 with no overflow,
+  antenna repair, fill and GDS, all as scripts in `flow/`, with wire values
+  correlated to the sign-off extraction (`make correlate`).
 - The project's own checks: scan shift through every chain, four-state
   reset check, floorplan check, withdrawn-shape check, grid current
-  density, each shown to fail on a bad input.
+  density, view read-back, each shown to fail on a bad input.
 
-What is open is listed in `signoff/pending`, with the cause and the next step
-for each row in `runs/release.rst`.
+What is open is listed in `signoff/pending`. Release 1.0 is not declared:
+the release bars (`signoff run --release`) allow nothing open, and the
+hold and `rtl` items are still open.
 
 ## RTL freeze
 
@@ -116,13 +121,19 @@ make signoff
 ```
 
 This clones the committed state into `build/release`, builds it to GDS
-(about 2 hours on 8 cores), and runs there `signoff run` in both modes, the
+(about 2 hours 10 minutes on 8 cores), and runs there `signoff run` in both
+modes (2 hours 40 minutes), the
 grid current density check (and its bad input), the scan shift simulation
 on the routed netlist (and its bad input), the four-state reset check, the
-floorplan check and the withdrawn-shape check, and writes the hand-off views.
+floorplan check and the withdrawn-shape check, writes the hand-off views and
+reads each back (`make views-readback`, and `views-readback-bad` on bad
+copies).
 `make views` writes the views of a routed run to `build/views`: GDS, LEF,
 Liberty and SPEF for the slow, fast and typical corners, the netlist with
-and without supply pins, and the SDC of the func mode.
+and without supply pins, and the SDC of the func and shift modes.
+`make correlate` times a routed database as the sign-off command does and
+compares the two, and `make cell-area` counts cells and the utilization of
+the free rows at each stage.
 
 `make flow-eco ECO_FROM=base` repairs the routed design's setup and hold by
 sizing and pin swaps and reroutes the changed nets, as a run of its own
