@@ -249,6 +249,16 @@ the kit's deck is in the run record.
      - 1.273
      - 67.4%
      - ``292e471``
+   * - ``eco2``
+     - routed ECO, sign-off timing
+     - +0.039
+     - 0
+     - +0.029
+     - -
+     - 0 router markers
+     - -
+     - -
+     - ``482624e`` on ``release2``
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Earlier versions of this table gave the flow's design area from the clock
@@ -274,7 +284,10 @@ run ``release`` are the sign-off command's, with extracted parasitics.
 ``signoff.csv`` holds the figures that the sign-off command's ``record``
 check compares. It is written by ``signoff run signoff/chehalis_gzc.toml -D
 variant=eco --only slack,clocks,electrical,antenna,routing,equiv --record``
-and holds run ``eco``'s figures.
+and holds run ``eco``'s figures. The rows of ``chehalis_gzc-base`` are run
+``release2``'s, written by the same command without ``-D variant=eco`` on
+that run's layout. The ``chehalis_gzc-eco`` rows are still run ``eco``'s,
+because run ``eco2`` was not run with ``--record``.
 
 Records:
 

@@ -69,3 +69,49 @@ The worst setup path is now the bank controller's pass index into its write
 data register in lane 1. Four nets broke the antenna rule after the reroute
 (worst ratio 388 on Metal4), because the stage checks antennas but does not
 repair them. DRC, LVS, IR drop and the bench were not run on this database.
+
+Run eco2
+--------
+
+Run ``eco2`` is ``make flow-eco ECO_SOURCE=build/release/build/flow/base/results
+FLOW_CORES=6`` at commit ``482624e`` on the final database of run
+``release2`` (``release2.rst``), which missed hold by 0.021 ns on four scan
+data inputs at the fast corner. The stage now also splits buffers over the
+fanout limit (none were found) and repairs antennas after its reroute, up to
+three rounds. Hold repair inserted 30 buffers, 60 nets were routed again to
+no marker, and the antenna check passed.
+
+The sign-off command was run on it with ``-D variant=eco --only
+slack,clocks,electrical,antenna,routing,equiv`` (``build/signoff/eco2``).
+Each of those checks passed on its own items. The verdict was FAIL only
+because that run still read pending rows (setup, slew, capacitance, fanout,
+clock slew and the ECO's antenna row) under which nothing failed, and those
+rows have since been removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, ``release2`` (ns)
+     - Setup, ``eco2`` (ns)
+     - Hold, ``release2`` (ns)
+     - Hold, ``eco2`` (ns)
+   * - slow
+     - +0.039
+     - +0.039
+     - +0.029
+     - +0.067
+   * - typical
+     - +1.779
+     - +1.777
+     - +0.005
+     - +0.055
+   * - fast
+     - +2.370
+     - +2.368
+     - -0.021
+     - +0.029
+
+DRC, LVS, IR, the function checks and the rest of the full sign-off were not
+run on the ECO layout, so run ``eco2`` is not signed off. ``make signoff``
+does not include the ECO stage.

@@ -22,7 +22,11 @@ capacitance, fanout and clock slew limits, DRC, LVS, IR and every function
 check. Hold misses by 0.021 ns on four scan data inputs at the fast corner,
 and the `rtl` check reports 40 register bits and 64 SRAM inputs that it
 cannot match to the RTL. Both stand in `signoff/pending`, with their causes
-in `runs/release2.rst`.
+in `runs/release2.rst`. The ECO stage on that layout (run `eco2`,
+`make flow-eco`) met hold at every corner (+0.029 ns at the fast corner) with
+setup unchanged, and passed the timing, electrical, antenna, routing and
+equivalence checks. Its DRC, LVS and IR were not run, and `make signoff`
+does not include it yet.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
