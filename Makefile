@@ -71,20 +71,22 @@ signoff:
 	git clone --quiet --no-local . $(RELEASE_DIR)
 	$(MAKE) -C $(RELEASE_DIR) signoff-here FLOW_CORES=$(FLOW_CORES)
 
-# Build to GDS, then run every check even when one fails
+# Build to GDS, repair the last timing misses as an ECO on the routed
+# database, then run every check on the ECO's result even when one fails
 signoff-here: flow-finish
+	$(if $(filter eco,$(SIGNOFF_VARIANT)),$(MAKE) flow-eco ECO_SOURCE=$(FLOW_RESULTS) FLOW_CORES=$(FLOW_CORES))
 	$(MAKE) -k signoff-checks
 
 signoff-checks: signoff-run current-check current-check-bad scan-shift scan-shift-bad xcheck floorplan-check macro-check views views-readback views-readback-bad
 
 # Run every check of the sign-off command
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNOFF_VARIANT) --out $(SIGNOFF_OUT)
 
 # Check the grid's current density against the kit's DC limits
 current-check:
 	openroad -no_init -no_splash -exit -python scripts/check_current.py \
-		$(SIGNOFF_OUT)/ir $(FLOW_RESULTS)/6_final.odb
+		$(SIGNOFF_OUT)/ir $(FINAL_RESULTS)/6_final.odb
 
 # Hold the placed design to the floorplan and scan targets
 floorplan-check:
@@ -93,9 +95,9 @@ floorplan-check:
 
 .PHONY: scan-shift scan-shift-place scan-shift-bad
 
-# Shift a pattern through every scan chain of the routed design
+# Shift a pattern through every scan chain of the signed-off design
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/scan_shift.py $(FINAL_RESULTS)/6_final.odb
 
 # Shift a pattern through every scan chain of the placed design
 scan-shift-place: flow-place
@@ -116,7 +118,7 @@ scan-shift-bad: flow-place
 current-check-bad:
 	$(PYTHON) tests/cases/current_density/overload.py $(SIGNOFF_OUT)/ir build/current_overload
 	@if openroad -no_init -no_splash -exit -python scripts/check_current.py \
-		build/current_overload $(FLOW_RESULTS)/6_final.odb > build/current_overload.log; then \
+		build/current_overload $(FINAL_RESULTS)/6_final.odb > build/current_overload.log; then \
 	  echo "current-check-bad: the check passed an overloaded grid"; exit 1; \
 	else \
 	  tail -3 build/current_overload.log; \

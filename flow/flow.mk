@@ -5,6 +5,11 @@ FLOW_CORES   ?= 8
 FLOW_WORK    := build/flow/$(FLOW_VARIANT)
 FLOW_RESULTS := $(FLOW_WORK)/results
 
+# The routed database that sign-off judges: the ECO stage's result on the
+# base run (SIGNOFF_VARIANT=base judges the base run's own database)
+SIGNOFF_VARIANT ?= eco
+FINAL_RESULTS   := build/flow/$(SIGNOFF_VARIANT)/results
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	FLOW_VARIANT=$(FLOW_VARIANT) \

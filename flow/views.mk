@@ -1,7 +1,7 @@
 # Chehalis-GZC hand-off views
 
-VIEWS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
-VIEWS_GDS     ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_ODB     ?= $(FINAL_RESULTS)/6_final.odb
+VIEWS_GDS     ?= $(FINAL_RESULTS)/6_final.gds
 VIEWS_DIR     ?= build/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES   := func shift
