@@ -201,3 +201,63 @@ Not done
 - The ``rtl`` check has not been run on a layout of this RTL.
 - The finder's ``previous_word`` and ``stage_half`` still drive their loads
   alone.
+
+Constant registers
+------------------
+
+Run ``release2`` (``make signoff`` at ``292e471``) left the ``rtl`` check
+open with these items:
+
+.. code-block:: text
+
+   fail registers: 40 of 11041 registers' next states differ from the RTL: u_lane0.u_finder.final_result[100], ... and 35 more
+   fail macros: 64 of 1540 macro inputs differ from the RTL: u_desc_store.u_sram1.u_macro/A_BM[0], ... and 59 more
+   note: 32 registers of the RTL have no partner: u_desc_store.cap0_half[0], u_desc_store.cap1_half[0], u_lane3.u_finder.done_sum[4], ... and 27 more
+
+With ``CANDIDATES`` = 2, bits 96 to 105 of ``final_result`` are its
+``index`` field, not the ambient sum as guessed above. In the netlist, the
+register named ``final_result[96]`` is the index of the first list entry,
+and its input cone holds no register for the tail group's index. The cause
+is a set of registers that load a constant and have no reset. Synthesis
+replaces each with its constant, while the check starts the RTL's copy from
+any value, so every register that can load it differs. The registers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Constant
+   * - ``stage_tail.index``, ``stage_tail.right`` (finder)
+     - bin 31, no right neighbour
+   * - ``stage_half.valid``, ``stage_half.index[4:3]`` (finder)
+     - a word always has a highest bin, and a half counts eight bins
+   * - ``half_a.valid``, ``half_a.index[4:3]`` (finder)
+     - loaded from ``stage_half``
+   * - ``ram0_half``, ``ram1_half`` (generators), ``cap0_half``,
+       ``cap1_half`` (store)
+     - whole-word mask unless ``CANDIDATES`` = 3
+
+Commit ``fac7b25`` keeps the registers but overrides those fields
+combinationally, and the store takes a ``HALF_WRITES`` parameter
+(``CANDIDATES`` = 3) that selects the stored mask. The function after the
+first load is unchanged. The synthesized netlist has 10,541 flops in place
+of 10,549; the eight are the zoom halves' valid bits, which synthesis had
+kept.
+
+Run ``rtlx`` is ``make flow-synth FLOW_VARIANT=rtlx`` at that commit, with
+``1_synth.odb`` standing in as the final database, since the ``rtl`` check
+reads only its netlist:
+
+.. code-block:: text
+
+   signoff run signoff/chehalis_gzc.toml -D variant=rtlx --only rtl,equiv --out build/signoff/rtlx
+   PASS  equiv        6 of 6 items passed, 29 s
+   FAIL  rtl          7 of 8 items passed, 343 s
+           fail pending/*: nothing fails under the pending row chehalis_gzc:rtl:*: remove the row
+           note: not a full proof: 165 of 34078 compare points rest on 20000 random cycles (u_desc_store.cap0_addr[0], u_desc_store.cap1_addr[0], u_lane0.u_desc_gen.g_buffer[0].data[1] and 162 more)
+
+The only failure was the stale pending row, which was then removed. The
+bench, coverage and mutant checks passed at the same commit
+(``--only lock,design,bench,coverage,mutants``) with the same figures and
+the same three survivors (19, 27 and 96). The check on the routed layout of
+this RTL is part of run ``release3``.
