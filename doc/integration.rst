@@ -11,19 +11,19 @@ implemented flat for 136 MHz with ten ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs 
 has one supply pair (``VDD`` and ``VSS``, 1.2 V) and routes its signals on
 Metal2 to Metal5.
 
-Every figure in this guide comes from run ``release`` (``make signoff`` on a
-clean checkout at commit ``e3f2943``) unless another run is named. The block
-is not signed off yet, and the figures will be replaced by those of the final
-run. What the ports do is specified in the interface specification, which this
-guide does not repeat.
+Every figure in this guide comes from run ``release2`` (``make signoff`` on
+a clean clone of commit ``292e471``) unless another run is named. The block
+is not signed off yet (Open items below), and the figures will be replaced by
+those of the final run. What the ports do is specified in the interface
+specification, which this guide does not repeat.
 
 Pins
 ----
 
 Positions are measured from the block's south-west corner to the centre of
 the pin. Signal pins are 0.2 x 0.72 um, on Metal3 on the west and east edges
-and on Metal2 on the south edge. The north edge has no pin, and no pin lies
-within 150 um of the north-east corner.
+and on Metal2 on the south edge. The north edge has no pin, and no signal pin
+lies within 150 um of the north-east corner.
 
 .. list-table::
    :header-rows: 1
@@ -35,28 +35,28 @@ within 150 um of the north-east corner.
      - Input and output delay (ns)
    * - west
      - ``evt0_*``, ``dsc0_*``
-     - y 998.3 to 1,309.1
+     - y 1,226.0 to 1,345.3
      - ``clk``
      - 2.9
    * - west
      - ``evt1_*``, ``dsc1_*``
-     - y 879.1 to 1,072.3
+     - y 938.7 to 1,064.7
      - ``clk``
      - 2.9
    * - west
      - ``evt2_*``, ``dsc2_*``
-     - y 494.3 to 617.8
+     - y 500.2 to 618.7
      - ``clk``
      - 2.9
    * - west
      - ``evt3_*``, ``dsc3_*``
-     - y 296.1 to 619.5
+     - y 195.3 to 619.5
      - ``clk``
      - 2.9
    * - east
      - ``res_tvalid``, ``res_tready``, ``res_tdata``, ``res_tlast``,
        ``res_tuser``
-     - y 368.3 to 584.2
+     - y 154.1 to 487.6
      - ``clk``
      - 3.7
    * - south
@@ -70,28 +70,28 @@ within 150 um of the north-east corner.
      - asynchronous
      - 
    * - south
-     - ``ring_clk``, ``ring_load``, ``ring_sdo``
-     - x 1,538.4, 1,539.4, 1,540.3
+     - ``ring_clk``, ``ring_load``
+     - x 1,538.4, 1,539.4
      - ``ring_clk``
      - 22.0
    * - south
-     - ``ring_sdi``
-     - x 1,681.4
+     - ``ring_sdi``, ``ring_sdo``
+     - x 1,474.1, 1,483.7
      - ``ring_clk``
      - 22.0
    * - south
      - ``ring_rst_n``
-     - x 1,700.6
+     - x 1,682.4
      - asynchronous
      - 
    * - south
      - ``scan_en``, ``scan_mode``
-     - x 11.0, 1,702.6
+     - x 11.0, 1,697.8
      - ``clk``
      - 2.0
    * - south
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x 490.1 to 1,701.6 (Scan below)
+     - x 947.0 to 1,660.3 (Scan below)
      - ``clk``, chain 7 ``ring_clk``
      - 2.0
    * - west and east
@@ -100,9 +100,9 @@ within 150 um of the north-east corner.
      - 
      - 
 
-The lane pins of lanes 0 and 1 are interleaved in the span of the north lane
-channel, and those of lanes 2 and 3 in the span of the south one. The
-budgets are the specification's, and the scan ports' 2.0 ns is the tester's.
+The pins of lanes 0 and 1 lie in the span of the north lane channel, and
+those of lanes 2 and 3 in the span of the south one. The budgets are the
+specification's, and the scan ports' 2.0 ns is the tester's.
 Each budget is the largest delay outside the block, counted from the block's
 reference clock edge (Clocks below). An input must arrive within that time
 after the edge, and an output leaves the block early enough to give the
@@ -127,44 +127,46 @@ be at least as strong, and your loads no larger.
      - 10 fF of wire and receiver pins
 
 Most input pins load less than 12 fF in the slow Liberty view. The clock and
-reset pins, ``ring_load`` and ``scan_mode`` load 0.18 to 0.32 pF there, and
-the event kind bits (``evtN_data[23:22]``) up to 0.25 pF.
+reset pins load 0.07 to 0.20 pF there and ``scan_mode`` 0.30 pF. The data
+bits of event lane 3 (``evt3_data``) load up to 0.34 pF, and 15 other inputs
+up to 0.14 pF.
 
 Data and valid inputs are captured in a flop next to the pin, and outputs
 leave from a flop next to the pin. The exceptions are ``dscN_ready`` and
 ``res_tready``, which drive the load enable of their output register through
-one mux level and a buffer tree. They are the tightest inputs.
+one mux level and a buffer tree. They are the tightest inputs at setup.
 
-.. list-table:: Port slack in the func mode, run ``release`` (ns)
+.. list-table:: Port slack in the func mode, run ``release2`` (ns)
    :header-rows: 1
 
    * - Ports
      - Setup, slow corner
      - Hold, fast corner
    * - ``evtN_valid``
-     - 0.439
-     - 0.339
+     - 1.419
+     - 0.138
    * - ``evtN_data``
-     - 1.366
-     - 0.086
+     - 0.821
+     - 0.094
    * - ``dscN_ready``
-     - -0.378
-     - 0.548
+     - 0.306
+     - 0.360
    * - ``res_tready``
-     - 0.354
-     - 0.116
+     - 0.752
+     - 0.052
    * - lane outputs
-     - 1.788
-     - 0.154
+     - 2.137
+     - 0.200
    * - result stream outputs
-     - 2.381
-     - 0.165
+     - 2.285
+     - 0.079
    * - ring ports
-     - over 24
-     - 0.400
+     - 23.895
+     - 0.147
 
-The ready inputs of the other three lanes pass with 0.15 to 0.44 ns. The miss
-on ``dsc2_ready`` is one of the setup misses listed under Open items.
+Each row gives the worst port of its group. The setup figure of the ready
+inputs is that of ``dsc0_ready``, and the other three lanes pass with 0.44 to
+0.93 ns. Every port meets its budget at every corner.
 
 Clocks
 ------
@@ -177,11 +179,11 @@ south edge as a single net and is buffered inside the block.
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. The sign-off command picks the register clock
 pin nearest that mean as the reference of every port budget. At the slow
-corner these are ``u_lane1.u_bank_ctrl.read_data_q[21]`` for ``clk`` and
-``u_ring.status_mirror[21]`` for ``ring_clk``. The SDC among the views names
+corner these are ``u_frame_seq.committed[41]`` for ``clk`` and
+``u_ring.shadow[30]`` for ``ring_clk``. The SDC among the views names
 the reference register of each clock.
 
-.. list-table:: Clock arrival after the pin, run ``release`` (ns)
+.. list-table:: Clock arrival after the pin, run ``release2`` (ns)
    :header-rows: 1
 
    * - Corner
@@ -190,20 +192,20 @@ the reference register of each clock.
      - ``ring_clk``, reference
      - ``clk`` port registers, largest offset from the mean
    * - slow, 1.08 V, 125 C
-     - 2.168
-     - 1.025
-     - 1.057
-     - 0.215
+     - 2.798
+     - 1.133
+     - 1.131
+     - 0.285
    * - typical, 1.20 V, 25 C
-     - 1.403
-     - 0.677
-     - 0.703
-     - 0.142
+     - 1.816
+     - 0.737
+     - 0.741
+     - 0.200
    * - fast, 1.32 V, -40 C
-     - 0.972
-     - 0.478
-     - 0.495
-     - 0.100
+     - 1.269
+     - 0.514
+     - 0.516
+     - 0.141
 
 For ``clk`` the reference register lies within 1 ps of the mean. The
 figures are the same in the shift mode. Balance your clock tree so that the
@@ -294,8 +296,8 @@ Scan
 Every flop is a scan flop, on one of eight chains. Chains 0 to 6 are on
 ``clk`` and chain 7 on ``ring_clk``, and no chain mixes the clocks, so the
 chains need no lockup latch and the clocks may have any phase to each other
-in the shift mode. The scan shift simulation of run ``release`` shifted every
-chain of the routed netlist at 20 MHz and measured the lengths below.
+in the shift mode. The scan shift simulation of run ``release2`` shifted
+every chain of the routed netlist at 20 MHz and measured the lengths below.
 
 .. list-table::
    :header-rows: 1
@@ -307,46 +309,46 @@ chain of the routed netlist at 20 MHz and measured the lengths below.
      - ``scan_out`` at x (um)
    * - 0
      - ``clk``
-     - 1,391
-     - 1,660.3
-     - 1,501.0
+     - 1,482
+     - 1,453.9
+     - 970.1
    * - 1
      - ``clk``
-     - 1,392
-     - 1,524.0
-     - 1,378.1
+     - 1,482
+     - 953.8
+     - 1,318.6
    * - 2
      - ``clk``
-     - 1,392
-     - 1,358.9
-     - 1,208.2
+     - 1,483
+     - 1,309.9
+     - 1,270.6
    * - 3
      - ``clk``
-     - 1,392
-     - 1,189.9
-     - 1,147.7
+     - 1,482
+     - 1,253.3
+     - 962.4
    * - 4
      - ``clk``
-     - 1,392
-     - 1,122.7
-     - 1,346.4
+     - 1,483
+     - 947.0
+     - 992.2
    * - 5
      - ``clk``
-     - 1,392
-     - 1,445.3
-     - 493.9
+     - 1,482
+     - 976.8
+     - 1,573.9
    * - 6
      - ``clk``
-     - 1,392
-     - 490.1
-     - 1,701.6
+     - 1,483
+     - 1,564.3
+     - 1,425.1
    * - 7
      - ``ring_clk``
      - 172
-     - 1,469.3
-     - 1,500.0
+     - 1,660.3
+     - 1,491.4
 
-The 9,915 flops load in 1,392 shift cycles (69.6 us at 20 MHz).
+The 10,549 flops load in 1,483 shift cycles (74.2 us at 20 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +396,7 @@ it.
 Only the block's grid crosses it: two ``VDD`` and two ``VSS`` straps on
 TopMetal1 (vertical) and as many on TopMetal2 (horizontal), joined by TopVia2.
 The monitor and its wiring must therefore stay on Metal1 to Metal5. The GDS
-of run ``release`` has no shape on Metal1 to Metal5 in the keep-out or in the
+of run ``release2`` has no shape on Metal1 to Metal5 in the keep-out or in the
 margins beside it, and only the TopMetal2 strap ends in the east margin, so
 the monitor's wires can leave the block outline to the north or east.
 
@@ -415,23 +417,23 @@ power under Power below, is:
    :header-rows: 1
 
    * - Rail
-     - Block's drop, run ``release``
+     - Block's drop, run ``release2``
      - Left to the chip grid
    * - ``VDD``
-     - 1.50 mV (0.13%)
-     - 34.5 mV (2.87%)
+     - 1.55 mV (0.13%)
+     - 34.4 mV (2.87%)
    * - ``VSS``
-     - 1.17 mV (0.10%)
-     - 34.8 mV (2.90%)
+     - 1.59 mV (0.13%)
+     - 34.4 mV (2.87%)
 
 Your grid must keep the drop from the chip's supply to the block's strap ends
 within the right-hand column. The block's figures are estimates, because
-the power they rest on is. The block's grid current is at most 30.4% of the
+the power they rest on is. The block's grid current is at most 30.2% of the
 kit's DC limit (Metal1), from the project's current check in run
-``release``.
+``release2``.
 
 The GDS contains filler cells in the rows, but no metal or active fill. Its
-DRC (the kit's main and extra rules, clean in run ``release``) ran without
+DRC (the kit's main and extra rules, clean in run ``release2``) ran without
 the density rules. You must fill the block area and check density at the
 chip level. The SRAMs were checked as black boxes in DRC and LVS.
 
@@ -442,7 +444,7 @@ each block input on the net that drives it.
 Power
 -----
 
-The sign-off command computed the power of run ``release`` at the typical
+The sign-off command computed the power of run ``release2`` at the typical
 corner (1.20 V, 25 C) with the activity of the testbench's sustained
 workload run (``test=workload``), which lasted 169.55 us at 136 MHz. Every
 pin was annotated. The activity comes from a simulation without cell delays,
@@ -454,87 +456,81 @@ so glitch power is left out.
    * - Part
      - Power (mW)
    * - clock network
-     - 23.30
+     - 25.14
    * - ten SRAMs
-     - 23.28
+     - 23.29
    * - flops
-     - 10.94
+     - 13.42
    * - logic
      - 3.93
    * - total
-     - 61.44
+     - 65.77
    * - of which leakage
      - 0.02
 
-The workload used 10.4 uJ. Only the typical corner was analysed, and the
+The workload used 11.2 uJ. Only the typical corner was analysed, and the
 SRAMs' share rests on the kit's Liberty model of the macro, so every figure
 in this section is an estimate, as is the IR drop built on it.
 
 Open items
 ----------
 
-The block is not signed off. Every miss of the sign-off stands in
-``signoff/pending`` with its figure. In plain words:
+The block is not signed off. Run ``release2`` ended in ``SIGNOFF FAIL`` on a
+hold miss and on the open ``rtl`` check, and every other check passed. In
+plain words:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run ``release``
-     - After the timing ECO (run ``eco``)
+     - Run ``release2``
+     - Since then
      - What it means for you
-   * - Setup at the slow corner
-     - -1.14 ns over 871 endpoints, TNS -301.6 ns
-     - -1.01 ns over 307 endpoints, TNS -64.4 ns
-     - The block does not yet run at 136 MHz at the slow corner, and
-       ``dsc2_ready`` misses its budget there. From the WNS, run ``release``
-       would meet setup at about 8.5 ns (118 MHz). The typical and fast
-       corners pass.
-   * - Hold
-     - -0.12 ns slow, -0.07 ns typical, -0.05 ns fast, SRAM data inputs of
-       lane 1
-     - met
-     - Internal to the block.
-   * - Slew
-     - 30 pins over at the slow corner, worst 3.07 ns against 2.51 ns, and
-       one SRAM input at 0.53 ns against 0.48 ns at typical
-     - 28 pins over
-     - Internal. Long nets have small drivers.
-   * - Capacitance
-     - 28 pins over at the slow corner, worst 380.5 fF against 300 fF
-     - 25 pins over
-     - Internal, with the same cause.
-   * - Fanout
-     - 4 clock tree buffers with 16 loads against 8
-     - the same
-     - Internal to the clock trees.
-   * - Clock pin slew
-     - 5 of 9,915 register clock pins at 159.7 ps against 150 ps at typical
-     - 3 pins at 160.7 ps
-     - Internal to the clock trees.
-   * - Antennas
-     - none
-     - 4 nets over the ratio of 200, worst 388 on Metal4
-     - The ECO's rerouting does not yet repair antennas.
+   * - Hold at the fast corner
+     - -0.021 ns on four scan data inputs (``SCD``) in the descriptor
+       generators of lanes 0 and 2, in both modes. The slow and typical
+       corners pass with +0.029 and +0.005 ns.
+     - The ECO stage on the same layout (run ``eco2``) met hold at every
+       corner (+0.067 ns slow, +0.055 ns typical, +0.029 ns fast) with
+       setup unchanged. ``make signoff`` now runs the ECO stage before its
+       checks.
+     - Internal to the block, and no port is involved. The views of run
+       ``release2`` still carry the miss.
    * - RTL check
-     - the sign-off command cannot read the RTL
-     - not run
-     - A fault of the check. Gate-level simulation of the testbench on the
-       final netlist and the equivalence of the final and synthesized
-       netlists passed in its place.
+     - open, with 40 register bits and 64 SRAM inputs of the netlist that
+       the check could not match to the RTL
+     - The cause was found. A few registers load a constant and have no
+       reset. Synthesis replaced them by their constant, while the check let
+       the RTL's copy start from any value. The RTL now overrides those
+       fields with their constant, and the check passes on the synthesized
+       netlist of that RTL (run ``rtlx``), with 165 of 34,078 compare points
+       resting on random simulation rather than proof.
+     - The function after the first configuration load is unchanged. The
+       equivalence of the final and synthesized netlists and gate-level
+       simulation of the testbench passed in run ``release2``.
    * - Recorded figures
-     - none
+     - open, the run's figures were not yet recorded
      - recorded
      - Bookkeeping, with no effect on the views.
 
-The ECO database was checked for timing, electrical limits, routing, antennas
-and equivalence only. The views below are those of run ``release``.
+The clocks and electrical checks and the setup items of the slack check
+failed in run ``release2`` only on pending rows that had nothing left under
+them. Those rows have since been removed.
+
+Run ``eco2`` was checked for timing, clocks, electrical limits, antennas,
+routing and equivalence only. Its DRC, LVS, IR drop and function checks were
+not run, and no full sign-off of the changed RTL with the ECO stage is on
+record yet. That run will change the netlist (the changed RTL synthesizes to
+10,541 flops in place of 10,549), so the scan chain lengths and the other
+figures of this guide will change with it. The views below are those of run
+``release2``, without the ECO.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of a routed run into
-``build/views``.
+``build/views``. ``make signoff`` writes them from the database that it signs
+off, which is now the ECO stage's result.
 
 .. list-table::
    :header-rows: 1
@@ -579,6 +575,9 @@ twice at the inputs.
 the LEF, the LEF and Liberty placed as a macro in OpenROAD and timed at its
 ports, and the netlist, SPEF and SDC in OpenSTA against the sign-off slack.
 ``make views-readback-bad`` shows each read-back failing on a bad copy of
-its view. The results of these read-backs on run ``release``'s layout are
-in ``runs/views.rst``. The views of run ``release`` itself, written before
-these scripts, obstructed the keep-out in the LEF and had only the func SDC.
+its view. ``make signoff`` runs both. In run ``release2`` every read-back
+passed. The netlist, SPEF and SDC came within 2.1 ps of the sign-off slack in
+both modes at every corner, and the timing model within 0.2 ps of the flat
+block at every port (the resets' setup is not compared). Each read-back
+failed on its bad copy. The checks themselves are described in the run
+record "Run views: hand-off views of run release, read back".
