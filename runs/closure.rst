@@ -210,5 +210,6 @@ Metal3 64%). Global routing of ``b3`` still showed two buffers from
 placement over the fanout limit (10 and 9 loads).
 
 What was not checked: these runs were not routed in detail, and none of
-their figures is the sign-off command's. Run ``release2`` (``release.rst``)
+their figures is the sign-off command's. Run ``release2`` (run record "Run release2: make signoff with the closure
+settings")
 takes the settings of ``b3`` through ``make signoff``.

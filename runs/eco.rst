@@ -113,5 +113,6 @@ rows have since been removed.
      - +0.029
 
 DRC, LVS, IR, the function checks and the rest of the full sign-off were not
-run on the ECO layout, so run ``eco2`` is not signed off. ``make signoff``
-does not include the ECO stage.
+run on the ECO layout, so run ``eco2`` is not signed off. From commit
+``c991f16`` on, ``make signoff`` runs the ECO stage on the routed database
+and signs off its result.
