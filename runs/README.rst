@@ -259,6 +259,46 @@ the kit's deck is in the run record.
      - -
      - -
      - ``482624e`` on ``release2``
+   * - ``rtlx``
+     - synthesis, ``rtl`` check
+     - -
+     - -
+     - not run
+     - not run
+     - not run
+     - -
+     - -
+     - ``fac7b25``
+   * - ``xreg_base``
+     - placement, 4 threads
+     - +0.066
+     - 0
+     - not run
+     - not run
+     - not run
+     - 1.068
+     - 56.5%
+     - ``fac7b25``
+   * - ``xreg_lane_names``
+     - placement, 4 threads
+     - -0.180
+     - -3.36
+     - not run
+     - not run
+     - not run
+     - 1.180
+     - 62.4%
+     - ``fac7b25`` with a region per lane
+   * - ``xreg_lane``
+     - placement, 4 threads
+     - -1.802
+     - -301.1
+     - not run
+     - not run
+     - not run
+     - 1.198
+     - 63.4%
+     - ``fac7b25`` with regions and their logic
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Earlier versions of this table gave the flow's design area from the clock
@@ -318,3 +358,5 @@ Records:
 - ``views.rst``: the hand-off views and their read-back.
 - ``release2.rst``: ``make signoff`` with the closure settings, and its
   verdict.
+- ``regions.rst``: a placement region per lane (runs ``xreg_base``,
+  ``xreg_lane_names`` and ``xreg_lane``), rejected.
