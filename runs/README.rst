@@ -299,6 +299,46 @@ the kit's deck is in the run record.
      - 1.198
      - 63.4%
      - ``fac7b25`` with regions and their logic
+   * - ``xcts_base``
+     - global route, 4 threads
+     - +0.007
+     - 0
+     - +0.09
+     - 0
+     - not run
+     - -
+     - -
+     - ``fac7b25``, placement of ``release3``
+   * - ``xcts_try1``
+     - global route, 4 threads
+     - +0.310
+     - 0
+     - +0.09
+     - 0
+     - not run
+     - -
+     - 66.5%
+     - ``fac7b25`` with clock gates cloned over 500 um
+   * - ``xcts_try2``
+     - global route, 4 threads
+     - -0.036
+     - -0.08
+     - +0.10
+     - 0
+     - not run
+     - -
+     - -
+     - ``xcts_try1`` with buffers every 400 um
+   * - ``xcts_try3``
+     - global route, 4 threads
+     - +0.23
+     - 0
+     - +0.09
+     - 0
+     - not run
+     - -
+     - -
+     - ``fac7b25`` with buffers every 400 um
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Earlier versions of this table gave the flow's design area from the clock
@@ -360,3 +400,6 @@ Records:
   verdict.
 - ``regions.rst``: a placement region per lane (runs ``xreg_base``,
   ``xreg_lane_names`` and ``xreg_lane``), rejected.
+- ``clock_tree.rst``: what makes the clock tree long, and clock gates
+  cloned where their registers are far apart (runs ``xcts_base`` to
+  ``xcts_try3``).

@@ -1,0 +1,5 @@
+# Chehalis-GZC global routing completion with a tree report
+
+source [file join [file dirname [info script]] grt_post.tcl]
+source [file join [file dirname [info script]] clock_tree_report.tcl]
+report_clock_tree
