@@ -18,6 +18,48 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Buffer far clock sinks
+# A register far from its leaf buffer sees the clock slew limit at the
+# typical corner (154.65 ps at 1,083 um from a buf_16 in run release3). Each
+# register clock pin more than 800 um from its net's driver gets a buffer of
+# the driver's kind half way, ahead of the timing repair below.
+set far_limit [ord::microns_to_dbu 800]
+set far_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$iterm eq $driver || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far_pins [list $iterm $driver [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]]
+    }
+  }
+}
+foreach item $far_pins {
+  lassign $item iterm driver x y
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  insert_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [get_pins $pin_name] \
+    -buffer_cell [[[$driver getInst] getMaster] getName] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name far_clock_buffer
+  [$iterm getNet] setSigType CLOCK
+  puts "ECO: buffered the clock of $pin_name"
+}
+
 # Repair setup, then hold, on the routed wires
 # Setup is repaired by sizing and pin swaps only. Buffering a routed net stops
 # the resizer (RSZ-0074), and without the router tracking changed nets a pin
@@ -26,6 +68,36 @@ remove_fillers
 global_route -start_incremental
 repair_timing_helper -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing_helper -hold
+
+# Buffer nets over the capacitance limit
+# With the sign-off extraction a few long nets, such as one from an SRAM
+# output, end over their driver's limit at the slow corner. repair_design
+# cannot buffer a routed net (RSZ-0074), so each such net gets a buffer
+# beside its driver, which the legalizer then places.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+set cap_pins {}
+foreach line [split $cap_report "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    lappend cap_pins $name
+  }
+}
+if {[llength $cap_pins] != [sta::max_capacitance_violation_count]} {
+  error "ECO: read [llength $cap_pins] capacitance violations of [sta::max_capacitance_violation_count]"
+}
+foreach name $cap_pins {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "ECO: $name is not an instance pin"
+  }
+  set box [$iterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell sg13g2_buf_4 \
+    -location [list $x $y] -buffer_name cap_buffer
+  puts "ECO: buffered $name"
+}
 
 # Split buffers over the fanout limit
 # Repair leaves a few buffers with more than the kit's 8 loads, and the
