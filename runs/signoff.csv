@@ -1,9 +1,18 @@
 name,figure,value
-chehalis_gzc-base,hold_slack_ns,-0.021099
-chehalis_gzc-base,period_ns,7.352
-chehalis_gzc-base,setup_slack_ns,0.039361
-chehalis_gzc-base,wire_length_um,4.1656e+06
-chehalis_gzc-eco,hold_slack_ns,0.030561
+chehalis_gzc-eco,bench_hits_per_kcycle,2000
+chehalis_gzc-eco,bench_turnaround_first_cycles,18
+chehalis_gzc-eco,bench_turnaround_last_cycles,266
+chehalis_gzc-eco,cell_area_um2,1.27865e+06
+chehalis_gzc-eco,core_area_um2,2.71725e+06
+chehalis_gzc-eco,die_area_um2,2.78923e+06
+chehalis_gzc-eco,die_aspect,1.24483
+chehalis_gzc-eco,excepted_endpoints,6060
+chehalis_gzc-eco,exceptions,10
+chehalis_gzc-eco,hold_slack_ns,0.030889
+chehalis_gzc-eco,max_delays_ns,7.352
 chehalis_gzc-eco,period_ns,7.352
-chehalis_gzc-eco,setup_slack_ns,0.20666
-chehalis_gzc-eco,wire_length_um,4.06336e+06
+chehalis_gzc-eco,power_mw,66.6613
+chehalis_gzc-eco,setup_slack_ns,0.206543
+chehalis_gzc-eco,synth_cells,58326
+chehalis_gzc-eco,timed_endpoints,49498
+chehalis_gzc-eco,wire_length_um,4.06417e+06

@@ -1,0 +1,114 @@
+Runs release3 and eco3: the ECO stage inside make signoff
+==========================================================
+
+Run ``release3`` is ``make signoff FLOW_CORES=8`` on a clean clone of
+``8aaabbf``. That commit adds the ECO stage to ``make signoff``, wires the
+constant register fields that left the ``rtl`` check open in run
+``release2`` (commit ``fac7b25``, run record "RTL rework: register arrays
+and control fanout", section Constant registers), and has an empty pending
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start
+     - Time
+   * - Synthesis to GDS (``flow-finish``)
+     - 15:38
+     - 1 h 58 min
+   * - ECO stage (``flow-eco``), 18 hold buffers, 62 nets rerouted
+     - 17:36
+     - 53 min
+   * - ``signoff run -D variant=eco``
+     - 18:29
+     - 2 h 01 min (DRC 6,300 s)
+
+Verdict
+-------
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 204 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_lane0.u_bank.u_sram_lo.u_macro/A_DOUT[12] 66.41 fF (at most 64)
+   FAIL  clocks       14 of 16 items passed, 435 s
+           fail slew/func/typ_1p20V_25C: 154.65 ps (at most 150), u_lane1.u_bank_ctrl.capture_data[22]$_DFF_P_/CLK; 1 of 10541 pins over
+   PASS  rtl          7 of 7 items passed, 889 s
+   PASS  lvs          10 of 10 items passed, 1100 s
+   PASS  drc          3 of 3 items passed, 6300 s
+   SIGNOFF FAIL chehalis_gzc-eco (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: lock, frozen, rebuilt, levels
+
+The ``shift`` mode failed the same two items on the same pins. The
+``record`` check failed because the committed figures of
+``chehalis_gzc-eco`` were still those of the first ECO run (setup -1.0098 ns
+recorded against +0.2067 ns measured, wire length 4.3289 m against
+4.0634 m), and 13 of the main figures had never been recorded. The ``lock``
+check is not applicable in a clone, which has no copy of the locked limits
+beside it. The ``rtl`` check passed with every item, which closes the item
+that was open since run ``release``.
+
+.. list-table:: Sign-off figures, run ``release3`` (ECO layout)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - Setup slack (ns)
+     - +0.207
+     - +1.850
+     - +2.437
+   * - Hold slack (ns)
+     - +0.032
+     - +0.069
+     - +0.031
+
+Setup at the slow corner was +0.304 ns in the ECO's own timing before
+repair, against +0.039 ns in run ``release2``. The wired constant fields
+removed eight flops (10,541 registers), and the new placement met timing
+with more room. Placed cells 62,766, cell area 1.278 mm2, utilization
+65.3% in the sign-off command's terms, wire 4.063 m, IR drop 0.19%
+(2.31 mV), power 66.6 mW at the typical corner.
+
+The project's checks in ``make signoff`` passed: grid current 45.4% of the
+Metal1 limit at worst (a segment off any wire, judged at the minimum
+width), scan shift through 8 chains and 10,541 flops, the four-state reset
+check, the floorplan and withdrawn-shape checks, and each bad input failed.
+
+Causes and fix
+--------------
+
+The clock pin is 1,083 um from the ``sg13g2_buf_16`` that drives its leaf
+net, which holds five other registers within 60 um of each other. The
+capacitance miss is a 400 um net from an SRAM output to the single
+register that samples it. Neither pin was over its limit in run
+``release2``, whose placement differs.
+
+Commit ``a712c84`` adds two steps to the ECO script, ahead of and after the
+timing repair. Every register clock pin over 800 um from its leaf driver
+gets a buffer of the driver's kind half way, and every pin over its
+capacitance limit in the ECO's timing (the sign-off extraction) gets an
+``sg13g2_buf_4`` beside it. ``repair_design`` cannot do the second, because
+it stops on a routed net (``RSZ-0074``, seen in the first attempt of this
+run). The threshold of 800 um lies below the two far pins of run
+``release3`` (1,083 and 989 um) and above every other register's distance
+except those two.
+
+Run ``eco3`` is ``make flow-eco
+ECO_SOURCE=build/release/build/flow/base/results FLOW_CORES=8`` at
+``a712c84`` on run ``release3``'s routed base database, which is the
+database that ``make signoff`` at ``a712c84`` builds, since nothing before
+the ECO stage changed:
+
+.. code-block:: text
+
+   ECO: buffered the clock of u_lane1.u_bank_ctrl.capture_data\[23\]$_DFF_P_/CLK
+   ECO: buffered the clock of u_lane1.u_bank_ctrl.capture_data\[22\]$_DFF_P_/CLK
+   [INFO RSZ-0032] Inserted 34 hold buffers.
+   ECO: buffered u_lane0.u_bank.u_sram_lo.u_macro/A_DOUT[12]
+   ECO: 69 nets to route again
+   [INFO GRT-0015] Inserted 16 diodes.
+
+Detailed routing ended with no marker and no antenna violation after one
+round of diodes. The stage took 64 minutes, from 19:06 to 20:10. The scan
+shift passed on its layout (8 chains, 10,541 flops).
