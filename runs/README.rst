@@ -269,6 +269,26 @@ the kit's deck is in the run record.
      - -
      - -
      - ``fac7b25``
+   * - ``release3``
+     - GDS, ECO, sign-off
+     - +0.207
+     - 0
+     - +0.031
+     - 0
+     - 0 router markers, kit deck clean
+     - 1.278
+     - 67.6%
+     - ``8aaabbf``
+   * - ``eco3``
+     - routed ECO, sign-off
+     - +0.207
+     - 0
+     - +0.031
+     - -
+     - 0 router markers, kit deck clean
+     - 1.279
+     - 67.6%
+     - ``a712c84`` on ``release3``
    * - ``xreg_base``
      - placement, 4 threads
      - +0.066
@@ -362,12 +382,10 @@ tree on, timing is at both corners with propagated clocks; the figures of
 run ``release`` are the sign-off command's, with extracted parasitics.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record``
-check compares. It is written by ``signoff run signoff/chehalis_gzc.toml -D
-variant=eco --only slack,clocks,electrical,antenna,routing,equiv --record``
-and holds run ``eco``'s figures. The rows of ``chehalis_gzc-base`` are run
-``release2``'s, written by the same command without ``-D variant=eco`` on
-that run's layout. The ``chehalis_gzc-eco`` rows are still run ``eco``'s,
-because run ``eco2`` was not run with ``--record``.
+check compares. Its rows are the 17 main figures of run ``eco3``'s layout,
+written by ``signoff run signoff/chehalis_gzc.toml -D variant=eco --only
+bench,coverage,mutants,size,crossings,placement,routing,power,ir,parasitics,slack,clocks,constrained,exceptions,goals,record
+--record``, which are every check that makes one of those figures.
 
 Records:
 
@@ -398,6 +416,8 @@ Records:
 - ``views.rst``: the hand-off views and their read-back.
 - ``release2.rst``: ``make signoff`` with the closure settings, and its
   verdict.
+- ``release3.rst``: ``make signoff`` with the ECO stage, its two misses
+  and run ``eco3``, which repairs them.
 - ``regions.rst``: a placement region per lane (runs ``xreg_base``,
   ``xreg_lane_names`` and ``xreg_lane``), rejected.
 - ``clock_tree.rst``: what makes the clock tree long, and clock gates

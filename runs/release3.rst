@@ -112,3 +112,103 @@ the ECO stage changed:
 Detailed routing ended with no marker and no antenna violation after one
 round of diodes. The stage took 64 minutes, from 19:06 to 20:10. The scan
 shift passed on its layout (8 chains, 10,541 flops).
+
+Sign-off of run eco3
+--------------------
+
+The first sign-off of run ``eco3`` ran at ``a712c84`` with the release
+bars (``signoff run signoff/chehalis_gzc.toml -D variant=eco --release
+--out build/signoff/release``, 1,485 s). Every check passed except
+``record``:
+
+.. code-block:: text
+
+   FAIL  record       5 of 6 items passed, 0 s
+           fail listed: 13 figures are not in runs/signoff.csv (--record writes them): bench_hits_per_kcycle, bench_turnaround_first_cycles, bench_turnaround_last_cycles, cell_area_um2, core_area_um2 and 8 more
+   SIGNOFF FAIL chehalis_gzc-eco (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+
+The four figures that had been recorded lay within their bounds. The
+checks that make the 17 main figures were then run on the same layout with
+``--record`` (``--only bench,coverage,mutants,size,crossings,placement,routing,power,ir,parasitics,slack,clocks,constrained,exceptions,goals,record``,
+all passed), and the file was committed as ``60b4e41``. The release bars at
+that commit:
+
+.. code-block:: text
+
+   signoff run signoff/chehalis_gzc.toml -D variant=eco --release --out build/signoff/release2nd
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  rtl          7 of 7 items passed, 924 s
+   PASS  lvs          10 of 10 items passed, 1151 s
+   PASS  drc          3 of 3 items passed, 1292 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS chehalis_gzc-eco: 31 passed; not applicable: frozen, rebuilt, levels
+   exit 0 after 1383 s
+
+.. list-table:: Sign-off figures, run ``eco3``
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - Setup slack, func (ns)
+     - +0.207
+     - +1.851
+     - +2.437
+   * - Hold slack, func (ns)
+     - +0.032
+     - +0.069
+     - +0.031
+   * - Setup slack, shift (ns)
+     - +2.949
+     - 
+     - 
+   * - Hold slack, shift (ns)
+     - +0.032
+     - +0.069
+     - +0.031
+
+Clock slew is 102.6 ps at the typical corner (150 allowed), against
+154.65 ps in run ``release3``. Placed cells 62,777, cell area 1.279 mm2,
+67.6% of the free rows (``make cell-area``), wire 4.064 m, IR drop 0.19%
+(2.31 mV), power 66.7 mW at the typical corner, workload energy 11.3 uJ.
+DRC took 6,300 s in run ``release3`` and 1,292 s here; the deck and
+layout size are the same, and the cause of the difference was not looked
+into.
+
+The project's checks on the layout of run ``eco3``, with the sign-off
+folder of the passing run (``make current-check current-check-bad
+views-readback views-readback-bad SIGNOFF_OUT=build/signoff/release2nd
+VIEWS_SIGNOFF=build/signoff/release2nd``, ``make scan-shift`` and ``make
+views``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Grid current (``make current-check``)
+     - pass, 45.4% of the Metal1 limit at worst (a segment off any wire,
+       judged at the minimum width), 27.9% on a wire
+   * - Grid current, overloaded copy
+     - failed, as it must (11 failures)
+   * - Scan shift
+     - pass, 8 chains and 10,541 scan flops
+   * - Views (``make views``)
+     - written; the LEF has no shape in the keep-out on Metal1 to Metal5
+   * - GDS read-back
+     - pass (top cell, outline equal to the LEF's size, 335 pin labels)
+   * - LEF and Liberty read-back, slow, typical and fast
+     - pass, model minus flat at most 0.0001 ns in setup and hold at every
+       port (0.020 allowed)
+   * - Netlist, SPEF and SDC read-back in OpenSTA, both modes, three corners
+     - pass, within 0.0027 ns of the sign-off slack (0.147 allowed)
+   * - Each read-back on its bad copy
+     - failed, as it must (missing label, wrong SIZE, moved arc, halved
+       capacitance)
+
+The four-state reset check, the floorplan check and the withdrawn-shape
+check ran in run ``release3`` on the same synthesized netlist and
+placement, and passed.

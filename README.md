@@ -7,44 +7,43 @@ range result per pixel on an AXI4-Stream port. It is closed flat on IHP
 SG13G2 at 136 MHz with ten `RM_IHPSG13_1P_256x32_c2_bm_bist` SRAMs, which
 replace the five withdrawn 256x64 macros of the original plan.
 
-![Routed layout of run release2](runs/release2_routed.png)
+![Routed layout of run eco3](runs/eco3_routed.png)
 
-The picture is the routed GDS of run `release2` (Metal2 red, Metal3 green,
-Metal4 blue, Metal5 orange, the grid's top metals grey): four histogram bank
-pairs on the west, the two descriptor store macros on the north and south
-edges, and the keep-out at the north-east corner.
+The picture is the routed GDS of run `eco3`, the signed-off layout (Metal2
+red, Metal3 green, Metal4 blue, Metal5 orange, the grid's top metals grey): the ten SRAMs in
+rows along the north and south edges and in the middle of the west half,
+and the keep-out at the north-east corner, crossed only by the grid. The
+units' picture of the same layout is `runs/eco3_units.png`.
 
 ## Status
 
-The design is not signed off. Run `release2` (`make signoff` on a clean
-clone of commit `292e471`) meets setup at every corner, the slew,
-capacitance, fanout and clock slew limits, DRC, LVS, IR and every function
-check. Hold misses by 0.021 ns on four scan data inputs at the fast corner,
-and the `rtl` check reports 40 register bits and 64 SRAM inputs that it
-cannot match to the RTL. Both stand in `signoff/pending`, with their causes
-in `runs/release2.rst`. The ECO stage on that layout (run `eco2`,
-`make flow-eco`) met hold at every corner (+0.029 ns at the fast corner) with
-setup unchanged, and passed the timing, electrical, antenna, routing and
-equivalence checks. Its DRC, LVS and IR were not run, and `make signoff`
-does not include it yet.
+The design is signed off. `signoff run signoff/chehalis_gzc.toml -D
+variant=eco --release` at commit `60b4e41` gives `SIGNOFF PASS` on the
+layout of run `eco3` (31 checks passed, and `frozen`, `rebuilt` and
+`levels` have nothing to judge). Run `eco3` is the ECO stage of `make
+signoff`, run at `a712c84` on the routed base database of run `release3`
+(`make signoff` on a clean clone of `8aaabbf`); nothing before the ECO
+stage changed between those commits. The figures below are that sign-off
+run's, and the path to them is in `runs/release3.rst` and in Release 1.0
+below. `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench, run `release2` |
-| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench, run `release2` |
-| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench, run `release2` |
-| Core clock, slow corner with OCV | 136 MHz | WNS +0.039 ns, no failing endpoint | sign-off, run `release2` |
-| Hold, every corner | met | -0.021 ns at the fast corner, 4 endpoints; +0.029 ns slow, +0.005 ns typical | sign-off, run `release2` |
-| Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 129 ps (150 allowed) | sign-off, run `release2` |
-| Static IR drop per rail | at most 3% | 0.13% (1.59 mV) on VDD | sign-off, run `release2` |
-| DRC and LVS | clean | clean (the kit's main and extra rules; density not checked) | sign-off, run `release2` |
-| Grid current against the kit's DC limits | within | 30.2% of the limit at worst (Metal1) | `make current-check`, run `release2` |
-| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check`, run `release2` |
-| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,565 synthesized at C = 2, 62,778 routed (2,204 tie cells) | run `release2` |
-| Utilization of the free area | 52% at the start | 53.6% at placement, 67.4% routed | runs `atd` and `release2` |
-| Outline | die at most 2,789,300 um2, aspect 1.2 to 1.3 | 2,789,226 um2, 1.245 | sign-off goals, run `release2` |
+| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench, run `eco3` |
+| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench, run `eco3` |
+| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench, run `eco3` |
+| Core clock, slow corner with OCV | 136 MHz | WNS +0.207 ns, no failing endpoint; +1.851 ns typical, +2.437 ns fast | sign-off, run `eco3` |
+| Hold, every corner | met | +0.032 ns slow, +0.069 ns typical, +0.031 ns fast | sign-off, run `eco3` |
+| Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 102.6 ps (150 allowed) | sign-off, run `eco3` |
+| Static IR drop per rail | at most 3% | 0.19% (2.31 mV) | sign-off, run `eco3` |
+| DRC and LVS | clean | clean (the kit's main and extra rules; density not checked) | sign-off, run `eco3` |
+| Grid current against the kit's DC limits | within | CURRENT_FIGURE | `make current-check`, run `eco3` |
+| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check`, run `release3` |
+| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,326 synthesized at C = 2, 62,777 routed (2,158 tie cells) | run `eco3` |
+| Utilization of the free area | 52% at the start | 56.5% at placement, 67.6% routed (1.279 mm2 of cells in 1.890 mm2 of free rows) | `make cell-area`, runs `release3` and `eco3` |
+| Outline | die at most 2,789,300 um2, aspect 1.2 to 1.3 | 2,789,226 um2, 1.245 | sign-off goals, run `eco3` |
 
-Power at the workload is 65.8 mW at the typical corner (run `release2`), an
+Power at the workload is 66.7 mW at the typical corner (run `eco3`), an
 estimate, since it rests on the SRAM's Liberty model and zero-delay
 activity.
 
@@ -52,30 +51,67 @@ What is closed:
 
 - The interface, the plan, the review table and the integration notes in
   `doc/`.
-- The RTL at full size with `CANDIDATES` = 2.
-- The testbench (nine runs), with coverage above 90% of lines and branches
+- The RTL at full size with `CANDIDATES` = 2, and the `rtl` check, which
+  proves the routed netlist against it (165 of 34,078 points by random
+  simulation).
+- The testbench (nine runs), with coverage above 97% of lines and branches
   and the mutant bars met, all run by the sign-off command and by CI. The
   three surviving mutants are proved to change no output (`make formal`).
 - Floorplan, power grid, scan (eight chains), timing-driven placement, clock
   trees with SRAM clock taps, routing on Metal2 to Metal5 with no overflow,
-  antenna repair, fill and GDS, all as scripts in `flow/`, with wire values
-  correlated to the sign-off extraction (`make correlate`).
+  antenna repair, the ECO stage, fill and GDS, all as scripts in `flow/`,
+  with wire values correlated to the sign-off extraction (`make correlate`).
 - The project's own checks: scan shift through every chain, four-state
   reset check, floorplan check, withdrawn-shape check, grid current
   density, view read-back, each shown to fail on a bad input.
 
-What is open is listed in `signoff/pending`. Release 1.0 is not declared:
-the release bars (`signoff run --release`) allow nothing open, and the
-hold and `rtl` items are still open.
+Open items, none of which the sign-off command judges:
+
+- The clock tree is long (mean register arrival 2.78 ns at the slow
+  corner) because a few clock gates drive registers spread across the die.
+  Cloning those gates shortened the tree by 0.55 ns at global routing
+  (run record "Runs xcts_base and xcts_try1 to xcts_try3"), but the change
+  has not been routed or signed off and is not in the flow.
+- The cell count is about twice the specification's estimate of 32,000 at
+  every `CANDIDATES` setting (run record "Run c4").
+- A region per lane made placement worse and was rejected (run record
+  "Runs xreg_base, xreg_lane_names and xreg_lane").
+
+## Release 1.0
+
+Release 1.0 is commit `60b4e41`. On it, `signoff run
+signoff/chehalis_gzc.toml -D variant=eco --release --out
+build/signoff/release2nd` passed every check in 1,383 s (DRC and LVS
+included) on the layout that `make signoff` builds from that commit.
+
+That layout was built in two parts, not by one `make signoff` from a clean
+checkout of `60b4e41`:
+
+| Part | Commit | Run | Result |
+| --- | --- | --- | --- |
+| Synthesis to routed GDS (`flow-finish`) | `8aaabbf`, clean clone | `release3` | 0 router markers; at `60b4e41` the flow differs only by the ECO script and by scripts it does not call |
+| ECO stage (`make flow-eco`, 8 threads) | `a712c84` | `eco3` | 3 buffers for clock slew and capacitance, 34 hold buffers, 69 nets rerouted, 0 markers, antennas clean |
+| Recorded figures (`--record`) | `a712c84` | `eco3` | 17 figures in `runs/signoff.csv` |
+| `signoff run --release` | `60b4e41` | `eco3` | `SIGNOFF PASS` |
+
+The flow repeats exactly at a fixed thread count (runs `b3` and `release2`
+built the same clock tree), so `make signoff FLOW_CORES=8` from a clean
+checkout of `60b4e41` is expected to rebuild the same layout; that full
+rebuild was not run. The same sign-off at `a712c84`, before the figures
+were recorded, passed every check except `record`. The project's own
+checks on the layout of run `eco3` are listed in `runs/release3.rst`, and
+the hand-off views are built by `make views` (below).
 
 ## RTL freeze
 
-RTL is frozen at commit `9cd30fd`. It changed once since, at `18714ad`, for
-two results of run `release`: the `rtl` check could not read the register
-arrays, and single registers fanned out across a lane on the worst setup
-paths. The arrays are now per-entry registers and those registers have a
-copy per consumer, with the function and outline unchanged
-(`runs/rtl_rework.rst`).
+RTL is frozen at commit `9cd30fd`. It changed twice since, each time for a
+sign-off result, with the function and outline unchanged
+(`runs/rtl_rework.rst`). At `18714ad`, for run `release`, the register
+arrays became per-entry registers that the `rtl` check can read, and
+registers that fanned out across a lane on the worst setup paths got a copy
+per consumer. At `fac7b25`, for run `release2`, register fields that load
+a constant and have no reset are wired instead, since synthesis folds them
+and the `rtl` check then compared their unwritten start values.
 At freeze the synthesized netlist has 54,468 cells with `CANDIDATES` = 2, and
 the outline that the 52% rule gives is a core of 1,843.2 x 1,474.2 um in a die
 of 1,863.36 x 1,496.88 um (derived in `doc/plan.rst`). A later RTL change
@@ -115,7 +151,7 @@ This is the command that CI runs (`.ci/run`). It runs, in order:
   with the resets left unknown, which must fail,
 - the withdrawn-shape check over the sources and the whole build.
 
-A run takes about 35 minutes on 8 cores (32 minutes in CI's run at `fab8985`). `build/` may be a link to a
+A run takes about 35 minutes on 8 cores (31 minutes in CI's run at `64485e4`). `build/` may be a link to a
 folder elsewhere. Every result is rebuilt from the committed files.
 
 ## Sign-off and hand-off
@@ -125,8 +161,10 @@ make signoff
 ```
 
 This clones the committed state into `build/release`, builds it to GDS
-(about 2 hours 10 minutes on 8 cores), and runs there `signoff run` in both
-modes (2 hours 40 minutes), the
+(about 2 hours on 8 cores), repairs the routed database's last misses in
+the ECO stage (about an hour), and runs there `signoff run -D variant=eco`
+on the ECO's result in both modes (25 minutes to 2 hours, most of it DRC),
+the
 grid current density check (and its bad input), the scan shift simulation
 on the routed netlist (and its bad input), the four-state reset check, the
 floorplan check and the withdrawn-shape check, writes the hand-off views and
@@ -139,10 +177,12 @@ and without supply pins, and the SDC of the func and shift modes.
 compares the two, and `make cell-area` counts cells and the utilization of
 the free rows at each stage.
 
-`make flow-eco ECO_FROM=base` repairs the routed design's setup and hold by
-sizing and pin swaps and reroutes the changed nets, as a run of its own
-(`build/flow/eco`). Its sign-off is `signoff run signoff/chehalis_gzc.toml
--D variant=eco`.
+The ECO stage (`make flow-eco ECO_FROM=base`, `flow/eco.tcl`) times the
+routed design with the sign-off extraction, buffers register clock pins far
+from their leaf driver and nets over their capacitance limit, repairs setup
+by sizing and pin swaps and hold by buffers, splits buffers over the fanout
+limit, reroutes the changed nets and repairs their antennas. It is a run of
+its own (`build/flow/eco`), and the signed-off layout is its result.
 
 ## Layout of the repository
 
