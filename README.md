@@ -10,8 +10,8 @@ replace the five withdrawn 256x64 macros of the original plan.
 ![Routed layout of run eco3](runs/eco3_routed.png)
 
 The picture is the routed GDS of run `eco3`, the signed-off layout (Metal2
-red, Metal3 green, Metal4 blue, Metal5 orange, the grid's top metals grey): the ten SRAMs in
-rows along the north and south edges and in the middle of the west half,
+red, Metal3 green, Metal4 blue, Metal5 orange, the grid's top metals grey):
+the ten SRAMs in rows along the north and south edges and in the middle of the west half,
 and the keep-out at the north-east corner, crossed only by the grid. The
 units' picture of the same layout is `runs/eco3_units.png`.
 
@@ -37,7 +37,7 @@ below. `signoff/pending` is empty.
 | Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 102.6 ps (150 allowed) | sign-off, run `eco3` |
 | Static IR drop per rail | at most 3% | 0.19% (2.31 mV) | sign-off, run `eco3` |
 | DRC and LVS | clean | clean (the kit's main and extra rules; density not checked) | sign-off, run `eco3` |
-| Grid current against the kit's DC limits | within | CURRENT_FIGURE | `make current-check`, run `eco3` |
+| Grid current against the kit's DC limits | within | 45.4% of the limit at worst (Metal1, a segment off any wire judged at the minimum width) | `make current-check`, run `eco3` |
 | Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check`, run `release3` |
 | Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,326 synthesized at C = 2, 62,777 routed (2,158 tie cells) | run `eco3` |
 | Utilization of the free area | 52% at the start | 56.5% at placement, 67.6% routed (1.279 mm2 of cells in 1.890 mm2 of free rows) | `make cell-area`, runs `release3` and `eco3` |
@@ -82,7 +82,7 @@ Open items, none of which the sign-off command judges:
 Release 1.0 is commit `60b4e41`. On it, `signoff run
 signoff/chehalis_gzc.toml -D variant=eco --release --out
 build/signoff/release2nd` passed every check in 1,383 s (DRC and LVS
-included) on the layout that `make signoff` builds from that commit.
+included) on the layout of run `eco3`.
 
 That layout was built in two parts, not by one `make signoff` from a clean
 checkout of `60b4e41`:
