@@ -7,15 +7,16 @@ the front end on four descriptor lanes, and sends one range result per pixel
 to the point-cloud DSP on a 64-bit AXI4-Stream port. A serial register ring on
 its own 20 MHz clock carries the configuration in and the status out. You
 receive it as a hard block of 1,863.36 x 1,496.88 um on IHP SG13G2,
-implemented flat for 136 MHz with ten ``RM_IHPSG13_1P_256x32_c2_bm_bist`` SRAMs inside. It
-has one supply pair (``VDD`` and ``VSS``, 1.2 V) and routes its signals on
-Metal2 to Metal5.
+implemented flat for 136 MHz with ten ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+SRAMs inside. It has one supply pair (``VDD`` and ``VSS``, 1.2 V) and routes
+its signals on Metal2 to Metal5.
 
-Every figure in this guide comes from run ``release2`` (``make signoff`` on
-a clean clone of commit ``292e471``) unless another run is named. The block
-is not signed off yet (Open items below), and the figures will be replaced by
-those of the final run. What the ports do is specified in the interface
-specification, which this guide does not repeat.
+Every figure in this guide comes from run ``eco3``, the signed-off layout,
+unless another run is named. Run ``eco3`` is the ECO stage of ``make
+signoff`` on the routed base database of run ``release3``, and ``signoff run
+signoff/chehalis_gzc.toml -D variant=eco --release`` at commit ``60b4e41``
+(release 1.0) gave ``SIGNOFF PASS`` on it. What the ports do is specified in
+the interface specification, which this guide does not repeat.
 
 Pins
 ----
@@ -35,17 +36,17 @@ lies within 150 um of the north-east corner.
      - Input and output delay (ns)
    * - west
      - ``evt0_*``, ``dsc0_*``
-     - y 1,226.0 to 1,345.3
+     - y 1,261.3 to 1,345.3
      - ``clk``
      - 2.9
    * - west
      - ``evt1_*``, ``dsc1_*``
-     - y 938.7 to 1,064.7
+     - y 940.4 to 1,027.7
      - ``clk``
      - 2.9
    * - west
      - ``evt2_*``, ``dsc2_*``
-     - y 500.2 to 618.7
+     - y 491.8 to 618.7
      - ``clk``
      - 2.9
    * - west
@@ -56,7 +57,7 @@ lies within 150 um of the north-east corner.
    * - east
      - ``res_tvalid``, ``res_tready``, ``res_tdata``, ``res_tlast``,
        ``res_tuser``
-     - y 154.1 to 487.6
+     - y 285.2 to 580.0
      - ``clk``
      - 3.7
    * - south
@@ -70,28 +71,28 @@ lies within 150 um of the north-east corner.
      - asynchronous
      - 
    * - south
-     - ``ring_clk``, ``ring_load``
-     - x 1,538.4, 1,539.4
      - ``ring_clk``
-     - 22.0
+     - x 1,538.4
+     - 
+     - 
    * - south
-     - ``ring_sdi``, ``ring_sdo``
-     - x 1,474.1, 1,483.7
+     - ``ring_load``, ``ring_sdi``, ``ring_sdo``
+     - x 1,440.5, 1,469.3, 1,656.5
      - ``ring_clk``
      - 22.0
    * - south
      - ``ring_rst_n``
-     - x 1,682.4
+     - x 1,674.7
      - asynchronous
      - 
    * - south
      - ``scan_en``, ``scan_mode``
-     - x 11.0, 1,697.8
+     - x 11.0, 1,692.0
      - ``clk``
      - 2.0
    * - south
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x 947.0 to 1,660.3 (Scan below)
+     - x 151.2 to 1,702.6 (Scan below)
      - ``clk``, chain 7 ``ring_clk``
      - 2.0
    * - west and east
@@ -126,47 +127,52 @@ be at least as strong, and your loads no larger.
    * - every output
      - 10 fF of wire and receiver pins
 
-Most input pins load less than 12 fF in the slow Liberty view. The clock and
-reset pins load 0.07 to 0.20 pF there and ``scan_mode`` 0.30 pF. The data
-bits of event lane 3 (``evt3_data``) load up to 0.34 pF, and 15 other inputs
-up to 0.14 pF.
+In the slow Liberty view 63 of the 121 input pins load less than 12 fF. The
+clock pins load 0.19 pF (``clk``) and 0.21 pF (``ring_clk``) there, and
+``scan_mode`` 0.30 pF. The data bits of event lane 3 (``evt3_data``) load up
+to 0.40 pF, and 33 other inputs, the two resets among them, up to 0.18 pF.
 
 Data and valid inputs are captured in a flop next to the pin, and outputs
 leave from a flop next to the pin. The exceptions are ``dscN_ready`` and
 ``res_tready``, which drive the load enable of their output register through
 one mux level and a buffer tree. They are the tightest inputs at setup.
 
-.. list-table:: Port slack in the func mode, run ``release2`` (ns)
+.. list-table:: Port slack in the func mode, run ``eco3`` (ns)
    :header-rows: 1
 
    * - Ports
      - Setup, slow corner
      - Hold, fast corner
    * - ``evtN_valid``
-     - 1.419
-     - 0.138
+     - 1.769
+     - 0.152
    * - ``evtN_data``
-     - 0.821
-     - 0.094
+     - 1.064
+     - 0.059
    * - ``dscN_ready``
-     - 0.306
-     - 0.360
+     - 0.282
+     - 0.309
    * - ``res_tready``
-     - 0.752
-     - 0.052
+     - 0.812
+     - 0.295
    * - lane outputs
-     - 2.137
-     - 0.200
+     - 2.271
+     - 0.136
    * - result stream outputs
-     - 2.285
-     - 0.079
+     - 2.278
+     - 0.096
    * - ring ports
-     - 23.895
-     - 0.147
+     - 24.894
+     - 0.257
 
-Each row gives the worst port of its group. The setup figure of the ready
-inputs is that of ``dsc0_ready``, and the other three lanes pass with 0.44 to
-0.93 ns. Every port meets its budget at every corner.
+Each row gives the worst port of its group. The ports were timed one by one
+in OpenROAD on a fresh extraction of the routed database, with capacitance
+scaled by 1.12 at the slow and 0.88 at the fast corner, against the func
+mode's constraints. The setup figure of the ready inputs is that of
+``dsc1_ready``, and the other three lanes pass with 0.79 to 0.83 ns. The
+resets are bounded by one core period instead of a budget (Resets and
+start-up below) and are left out of the table. Every port meets its budget at
+every corner.
 
 Clocks
 ------
@@ -179,11 +185,14 @@ south edge as a single net and is buffered inside the block.
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the pin. The sign-off command picks the register clock
 pin nearest that mean as the reference of every port budget. At the slow
-corner these are ``u_frame_seq.committed[41]`` for ``clk`` and
-``u_ring.shadow[30]`` for ``ring_clk``. The SDC among the views names
-the reference register of each clock.
+corner these are ``u_lane0.u_finder.sum_partial[19]`` for ``clk`` and
+``u_ring.status_mirror[37]`` for ``ring_clk``, and the typical and fast
+corners pick their own. The SDC among the views names one reference register
+per clock for every corner, ``u_lane2.u_finder.result_left[30]`` for ``clk``
+(within 0.2 ps of the mean at every corner) and ``u_ring.status_mirror[37]``
+for ``ring_clk``.
 
-.. list-table:: Clock arrival after the pin, run ``release2`` (ns)
+.. list-table:: Clock arrival after the pin, run ``eco3`` (ns)
    :header-rows: 1
 
    * - Corner
@@ -192,26 +201,28 @@ the reference register of each clock.
      - ``ring_clk``, reference
      - ``clk`` port registers, largest offset from the mean
    * - slow, 1.08 V, 125 C
-     - 2.798
-     - 1.133
-     - 1.131
-     - 0.285
+     - 2.781
+     - 0.994
+     - 1.025
+     - 0.299
    * - typical, 1.20 V, 25 C
-     - 1.816
-     - 0.737
-     - 0.741
-     - 0.200
+     - 1.799
+     - 0.659
+     - 0.678
+     - 0.184
    * - fast, 1.32 V, -40 C
-     - 1.269
-     - 0.514
-     - 0.516
-     - 0.141
+     - 1.256
+     - 0.468
+     - 0.460
+     - 0.124
 
-For ``clk`` the reference register lies within 1 ps of the mean. The
-figures are the same in the shift mode. Balance your clock tree so that the
-front end and DSP registers that talk to the block are clocked at the
-``clk`` pin's arrival plus the mean arrival above. Any skew left between them
-and the block's reference comes out of the outside share of the cycle.
+For ``clk`` the reference register lies within 1 ps of the mean. For
+``ring_clk`` it lies up to 31 ps from the mean, which is small against the
+ring's 22 ns budgets. The figures are the same in the shift mode. Balance your
+clock tree so that the front end and DSP registers that talk to the block are
+clocked at the ``clk`` pin's arrival plus the mean arrival above. Any skew
+left between them and the block's reference comes out of the outside share of
+the cycle.
 
 Your clock source must meet the specification's clock uncertainty of 0.22 ns
 for setup and 0.05 ns for hold, which the block's timing already contains,
@@ -296,8 +307,8 @@ Scan
 Every flop is a scan flop, on one of eight chains. Chains 0 to 6 are on
 ``clk`` and chain 7 on ``ring_clk``, and no chain mixes the clocks, so the
 chains need no lockup latch and the clocks may have any phase to each other
-in the shift mode. The scan shift simulation of run ``release2`` shifted
-every chain of the routed netlist at 20 MHz and measured the lengths below.
+in the shift mode. The scan shift simulation of run ``eco3`` shifted every
+chain of the routed netlist at 20 MHz and measured the lengths below.
 
 .. list-table::
    :header-rows: 1
@@ -309,46 +320,46 @@ every chain of the routed netlist at 20 MHz and measured the lengths below.
      - ``scan_out`` at x (um)
    * - 0
      - ``clk``
-     - 1,482
-     - 1,453.9
-     - 970.1
+     - 1,481
+     - 1,380.0
+     - 154.1
    * - 1
      - ``clk``
-     - 1,482
-     - 953.8
-     - 1,318.6
+     - 1,481
+     - 151.2
+     - 1,702.6
    * - 2
      - ``clk``
-     - 1,483
-     - 1,309.9
-     - 1,270.6
+     - 1,481
+     - 1,700.6
+     - 1,306.1
    * - 3
      - ``clk``
      - 1,482
-     - 1,253.3
-     - 962.4
+     - 1,285.0
+     - 944.2
    * - 4
      - ``clk``
-     - 1,483
-     - 947.0
-     - 992.2
+     - 1,481
+     - 928.8
+     - 988.3
    * - 5
      - ``clk``
-     - 1,482
-     - 976.8
-     - 1,573.9
+     - 1,481
+     - 973.0
+     - 1,501.9
    * - 6
      - ``clk``
-     - 1,483
-     - 1,564.3
-     - 1,425.1
+     - 1,482
+     - 1,494.2
+     - 1,701.6
    * - 7
      - ``ring_clk``
      - 172
-     - 1,660.3
-     - 1,491.4
+     - 1,655.5
+     - 1,693.9
 
-The 10,549 flops load in 1,483 shift cycles (74.2 us at 20 MHz).
+The 10,541 flops load in 1,482 shift cycles (74.1 us at 20 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +407,7 @@ it.
 Only the block's grid crosses it: two ``VDD`` and two ``VSS`` straps on
 TopMetal1 (vertical) and as many on TopMetal2 (horizontal), joined by TopVia2.
 The monitor and its wiring must therefore stay on Metal1 to Metal5. The GDS
-of run ``release2`` has no shape on Metal1 to Metal5 in the keep-out or in the
+of run ``eco3`` has no shape on Metal1 to Metal5 in the keep-out or in the
 margins beside it, and only the TopMetal2 strap ends in the east margin, so
 the monitor's wires can leave the block outline to the north or east.
 
@@ -417,34 +428,39 @@ power under Power below, is:
    :header-rows: 1
 
    * - Rail
-     - Block's drop, run ``release2``
+     - Block's drop, run ``eco3``
      - Left to the chip grid
    * - ``VDD``
-     - 1.55 mV (0.13%)
-     - 34.4 mV (2.87%)
+     - 2.31 mV (0.19%)
+     - 33.7 mV (2.81%)
    * - ``VSS``
-     - 1.59 mV (0.13%)
-     - 34.4 mV (2.87%)
+     - 1.65 mV (0.14%)
+     - 34.4 mV (2.86%)
 
 Your grid must keep the drop from the chip's supply to the block's strap ends
 within the right-hand column. The block's figures are estimates, because
-the power they rest on is. The block's grid current is at most 30.2% of the
-kit's DC limit (Metal1), from the project's current check in run
-``release2``.
+the power they rest on is. The project's current check on run ``eco3``
+found the block's grid current at most 27.9% of the kit's DC limit on a
+Metal1 wire, and 45.4% on a Metal1 segment that lies on no wire or pin and
+was judged at the minimum width.
 
 The GDS contains filler cells in the rows, but no metal or active fill. Its
-DRC (the kit's main and extra rules, clean in run ``release2``) ran without
-the density rules. You must fill the block area and check density at the
-chip level. The SRAMs were checked as black boxes in DRC and LVS.
+DRC in run ``eco3`` ran the kit's main rules and was clean, without the
+density rules. The sign-off command leaves the kit's extra rules out of a
+release run of over 10,000 cells. They were last run, and clean, on the layout
+of run ``release3``, which has the same base database as run ``eco3`` and an
+earlier version of the ECO. You must fill the block area and check density at
+the chip level. The SRAMs were checked as black boxes in DRC and LVS.
 
-The LEF abstract has no antenna data, so your router cannot see the gates
-behind the block's inputs. Put an antenna diode (``sg13g2_antennanp``) beside
-each block input on the net that drives it.
+The LEF abstract gives the gate area on the net of each input
+(``ANTENNAGATEAREA``) and the diffusion area on the net of each output and of
+each input with a diode (``ANTENNADIFFAREA``). Check the antenna rules of
+the nets that reach the block with these areas.
 
 Power
 -----
 
-The sign-off command computed the power of run ``release2`` at the typical
+The sign-off command computed the power of run ``eco3`` at the typical
 corner (1.20 V, 25 C) with the activity of the testbench's sustained
 workload run (``test=workload``), which lasted 169.55 us at 136 MHz. Every
 pin was annotated. The activity comes from a simulation without cell delays,
@@ -456,81 +472,92 @@ so glitch power is left out.
    * - Part
      - Power (mW)
    * - clock network
-     - 25.14
+     - 26.12
    * - ten SRAMs
-     - 23.29
+     - 23.28
    * - flops
-     - 13.42
+     - 13.47
    * - logic
-     - 3.93
+     - 3.79
    * - total
-     - 65.77
+     - 66.66
    * - of which leakage
      - 0.02
 
-The workload used 11.2 uJ. Only the typical corner was analysed, and the
+The workload used 11.3 uJ. Only the typical corner was analysed, and the
 SRAMs' share rests on the kit's Liberty model of the macro, so every figure
 in this section is an estimate, as is the IR drop built on it.
 
-Open items
-----------
+Sign-off and open items
+-----------------------
 
-The block is not signed off. Run ``release2`` ended in ``SIGNOFF FAIL`` on a
-hold miss and on the open ``rtl`` check, and every other check passed. In
-plain words:
+The block is signed off. ``signoff run signoff/chehalis_gzc.toml -D
+variant=eco --release`` at commit ``60b4e41`` passed every check with the
+release bars on the layout of run ``eco3`` (31 checks passed, and ``frozen``,
+``rebuilt`` and ``levels`` had nothing to judge), and ``signoff/pending`` is
+empty. Run ``release2`` was the last full ``make signoff`` before the ECO
+stage was added to it, and ended in ``SIGNOFF FAIL``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Run ``release2``
-     - Since then
-     - What it means for you
-   * - Hold at the fast corner
-     - -0.021 ns on four scan data inputs (``SCD``) in the descriptor
-       generators of lanes 0 and 2, in both modes. The slow and typical
-       corners pass with +0.029 and +0.005 ns.
-     - The ECO stage on the same layout (run ``eco2``) met hold at every
-       corner (+0.067 ns slow, +0.055 ns typical, +0.029 ns fast) with
-       setup unchanged. ``make signoff`` now runs the ECO stage before its
-       checks.
-     - Internal to the block, and no port is involved. The views of run
-       ``release2`` still carry the miss.
-   * - RTL check
+     - Run ``eco3``
+   * - Setup slack, slow corner
+     - +0.039 ns
+     - +0.207 ns (+1.851 ns typical, +2.437 ns fast)
+   * - Hold slack, worst corner
+     - -0.021 ns at the fast corner, on four scan data inputs in the
+       descriptor generators of lanes 0 and 2
+     - +0.031 ns at the fast corner (+0.032 ns slow, +0.069 ns typical)
+   * - Slew, capacitance and fanout
+     - none over, worst capacitance 60.15 fF of 64 fF
+     - none over, worst capacitance 55.7 fF of 64 fF
+   * - Clock slew, typical corner
+     - 129.0 ps
+     - 102.6 ps (150 ps allowed)
+   * - ``rtl`` check
      - open, with 40 register bits and 64 SRAM inputs of the netlist that
        the check could not match to the RTL
-     - The cause was found. A few registers load a constant and have no
-       reset. Synthesis replaced them by their constant, while the check let
-       the RTL's copy start from any value. The RTL now overrides those
-       fields with their constant, and the check passes on the synthesized
-       netlist of that RTL (run ``rtlx``), with 165 of 34,078 compare points
-       resting on random simulation rather than proof.
-     - The function after the first configuration load is unchanged. The
-       equivalence of the final and synthesized netlists and gate-level
-       simulation of the testbench passed in run ``release2``.
-   * - Recorded figures
-     - open, the run's figures were not yet recorded
-     - recorded
-     - Bookkeeping, with no effect on the views.
+     - passed, with 165 of 34,078 compare points resting on random
+       simulation rather than proof
 
-The clocks and electrical checks and the setup items of the slack check
-failed in run ``release2`` only on pending rows that had nothing left under
-them. Those rows have since been removed.
+The hold figures are those of both modes. The ``rtl`` check passes because
+register fields that load a constant and have no reset are now wired to
+their constant in the RTL, and the function after the first configuration
+load is unchanged.
 
-Run ``eco2`` was checked for timing, clocks, electrical limits, antennas,
-routing and equivalence only. Its DRC, LVS, IR drop and function checks were
-not run, and no full sign-off of the changed RTL with the ECO stage is on
-record yet. That run will change the netlist (the changed RTL synthesizes to
-10,541 flops in place of 10,549), so the scan chain lengths and the other
-figures of this guide will change with it. The views below are those of run
-``release2``, without the ECO.
+The sign-off command does not judge the following, which stay open:
+
+- The clock tree is long (mean register arrival 2.78 ns at the slow corner),
+  because a few clock gates drive registers spread across the die. The
+  ``clk`` arrivals under Clocks carry this latency. Cloning those gates
+  shortened the tree by 0.55 ns at global routing (run record "Runs
+  xcts_base and xcts_try1 to xcts_try3"), but the change was neither routed
+  nor signed off and is not in the flow.
+- The cell count (58,326 synthesized, 62,777 placed) is about twice the
+  specification's estimate of 32,000, at every ``CANDIDATES`` setting tried
+  (run record "Run c4").
+- A placement region per lane made placement worse and was rejected (run
+  record "Runs xreg_base, xreg_lane_names and xreg_lane").
+- The layout of run ``eco3`` was built in two parts, the routed base
+  database of run ``release3`` and the ECO stage at commit ``a712c84``. A
+  full ``make signoff`` from a clean checkout of ``60b4e41`` is expected to
+  rebuild it, but was not run.
+
+The limits named in the sections above also remain. Density was not
+checked, no capture-mode patterns exist, the kit's extra DRC rules were not
+run on this layout, and power and IR drop are estimates at the typical
+corner.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of a routed run into
-``build/views``. ``make signoff`` writes them from the database that it signs
-off, which is now the ECO stage's result.
+``build/views``. ``make signoff`` writes them from the ECO stage's database,
+which is the one it signs off. The views of run ``eco3`` were written by
+``make views`` from that run's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -571,13 +598,15 @@ block's own 5% derates, and its delay arcs are nominal. Apply your top's
 derates to the model's delay arcs only, or the block's share is counted
 twice at the inputs.
 
-``make views-readback`` reads every view back: the GDS in KLayout against
-the LEF, the LEF and Liberty placed as a macro in OpenROAD and timed at its
-ports, and the netlist, SPEF and SDC in OpenSTA against the sign-off slack.
-``make views-readback-bad`` shows each read-back failing on a bad copy of
-its view. ``make signoff`` runs both. In run ``release2`` every read-back
-passed. The netlist, SPEF and SDC came within 2.1 ps of the sign-off slack in
-both modes at every corner, and the timing model within 0.2 ps of the flat
-block at every port (the resets' setup is not compared). Each read-back
-failed on its bad copy. The checks themselves are described in the run
-record "Run views: hand-off views of run release, read back".
+``make views-readback`` reads every view back: the GDS in KLayout against the
+LEF, the LEF and Liberty placed as a macro in OpenROAD and timed at its ports,
+and the netlist, SPEF and SDC in OpenSTA against the sign-off slack. ``make
+views-readback-bad`` shows each read-back failing on a bad copy of its view.
+``make signoff`` runs both. On the views of run ``eco3``, checked against the
+passing sign-off at ``60b4e41``, every read-back passed. The GDS matched the
+LEF's outline and its 335 pin labels. The netlist, SPEF and SDC came within
+2.7 ps of the sign-off slack in both modes at every corner, and the timing
+model within 0.2 ps of the flat block at every port (the resets' setup is not
+compared). Each read-back failed on its bad copy. The checks themselves are
+described in the run record "Run views: hand-off views of run release, read
+back".

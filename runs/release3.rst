@@ -174,9 +174,12 @@ Clock slew is 102.6 ps at the typical corner (150 allowed), against
 154.65 ps in run ``release3``. Placed cells 62,777, cell area 1.279 mm2,
 67.6% of the free rows (``make cell-area``), wire 4.064 m, IR drop 0.19%
 (2.31 mV), power 66.7 mW at the typical corner, workload energy 11.3 uJ.
-DRC took 6,300 s in run ``release3`` and 1,292 s here; the deck and
-layout size are the same, and the cause of the difference was not looked
-into.
+DRC took 6,300 s in run ``release3`` and 1,292 s here, because the release
+bars leave the kit's extra rules out for a design of over 10,000 cells
+(``note: the kit's extra rules were not run: this is a release of over
+10,000 cells``). The extra rules were therefore last run, clean, on run
+``release3``'s ECO layout, which differs from run ``eco3`` by the ECO's
+buffers and the nets it rerouted.
 
 The project's checks on the layout of run ``eco3``, with the sign-off
 folder of the passing run (``make current-check current-check-bad

@@ -36,7 +36,7 @@ below. `signoff/pending` is empty.
 | Hold, every corner | met | +0.032 ns slow, +0.069 ns typical, +0.031 ns fast | sign-off, run `eco3` |
 | Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 102.6 ps (150 allowed) | sign-off, run `eco3` |
 | Static IR drop per rail | at most 3% | 0.19% (2.31 mV) | sign-off, run `eco3` |
-| DRC and LVS | clean | clean (the kit's main and extra rules; density not checked) | sign-off, run `eco3` |
+| DRC and LVS | clean | clean; the release run checks the kit's main rules only (its extra rules are left out above 10,000 cells), and the extra rules were clean on run `release3`'s ECO layout; density not checked | sign-off, runs `eco3` and `release3` |
 | Grid current against the kit's DC limits | within | 45.4% of the limit at worst (Metal1, a segment off any wire judged at the minimum width) | `make current-check`, run `eco3` |
 | Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check`, run `release3` |
 | Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,326 synthesized at C = 2, 62,777 routed (2,158 tie cells) | run `eco3` |
