@@ -275,3 +275,8 @@ Not checked
   and LVS of the GDS are sign-off's.
 - Every figure here comes from run ``release``, which is not signed off. The
   final views must be built and read back again from the final run.
+
+The views of the signed-off layout (run ``eco3``) were written and read
+back with the same targets. Their results are in the run record "Runs
+release3 and eco3: the ECO stage inside make signoff", section Sign-off of
+run eco3.
