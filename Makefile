@@ -27,12 +27,22 @@ early: flow-place
 xcheck: flow-synth
 	scripts/xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v
 
-# Show that the four-state check fails with the resets left unknown
+# Show that the four-state check fails with the resets left unknown, and
+# with one control flop left without its reset
+UNRESET_FLOP := \\u_frame_seq.running$$_DFFE_PN0P_
 xcheck-bad: flow-synth
 	@if scripts/xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v +skip_reset > build/xcheck-bad.log; then \
 	  echo "xcheck-bad: the check passed with unknown resets"; exit 1; \
 	else \
 	  echo "xcheck-bad: the check failed with unknown resets, as it must"; \
+	fi
+	mkdir -p build/xcheck
+	awk -v flop='$(UNRESET_FLOP)' -f tests/cases/unreset_flop/remove_reset.awk \
+		$(FLOW_RESULTS)/1_2_yosys.v > build/xcheck/unreset.v
+	@if scripts/xcheck.sh build/xcheck/unreset.v > build/xcheck-unreset.log; then \
+	  echo "xcheck-bad: the check passed a flop without reset"; exit 1; \
+	else \
+	  echo "xcheck-bad: the check failed on a flop without reset, as it must"; \
 	fi
 
 # Check the reference model against hand-worked cases

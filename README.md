@@ -147,8 +147,9 @@ This is the command that CI runs (`.ci/run`). It runs, in order:
 - `signoff run --early` on the placed database,
 - the scan shift through every chain of the placed design, and once on a
   copy with a broken chain, which must fail,
-- the four-state reset check in Icarus on the synthesized netlist, and once
-  with the resets left unknown, which must fail,
+- the four-state reset check in Icarus on the synthesized netlist, once
+  with the resets left unknown and once with the reset of one control flop
+  removed (`tests/cases/unreset_flop/`), both of which must fail,
 - the withdrawn-shape check over the sources and the whole build.
 
 A run takes about 35 minutes on 8 cores (35 minutes in CI's run at `867c18e`, the release record's commit). `build/` may be a link to a
