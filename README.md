@@ -140,7 +140,7 @@ This is the command that CI runs (`.ci/run`). It runs, in order:
   lock,design,bench,coverage,mutants`,
 - the proofs that the three surviving mutants change no output
   (`make formal`, `tests/formal/README.rst`), and each proof once with a
-  weakened property, which must fail,
+  weakened property or a wrong mutant, which must fail,
 - the flow through placement with its checks (`make flow`), and the
   floorplan check on the placed design and on a bad copy with a macro in
   the keep-out,
