@@ -18,6 +18,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Track changed nets in the global router
+# Every edit below comes after this, so that the router knows each new or
+# changed net. Without it a pin swap crashes the resizer.
+remove_fillers
+global_route -start_incremental
+
 # Buffer far clock sinks
 # A register far from its leaf buffer sees the clock slew limit at the
 # typical corner (154.65 ps at 1,083 um from a buf_16 in run release3). Each
@@ -61,11 +67,8 @@ foreach item $far_pins {
 }
 
 # Repair setup, then hold, on the routed wires
-# Setup is repaired by sizing and pin swaps only. Buffering a routed net stops
-# the resizer (RSZ-0074), and without the router tracking changed nets a pin
-# swap crashes it.
-remove_fillers
-global_route -start_incremental
+# Setup is repaired by sizing and pin swaps only, since buffering a routed
+# net stops the resizer (RSZ-0074).
 repair_timing_helper -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing_helper -hold
 
@@ -164,6 +167,8 @@ foreach inst [$block getInsts] {
 }
 
 # Clear the wires of every net on a changed cell
+# Clock nets are included. A far clock sink's buffer leaves the leaf net's
+# old wire on a pin of the new net, and the new net has no wire at all.
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -172,7 +177,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set nets [$net getName] $net
     }
   }

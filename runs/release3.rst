@@ -161,7 +161,7 @@ that commit:
      - +0.032
      - +0.069
      - +0.031
-   * - Setup slack, shift (ns)
+   * - Recovery slack, shift (ns)
      - +2.949
      - 
      - 
@@ -169,6 +169,11 @@ that commit:
      - +0.032
      - +0.069
      - +0.031
+
+The shift row was first given as setup slack, but +2.949 ns is the
+recovery check of ``rst_n`` in the shift mode. Setup in the shift mode is
++5.914 ns at the slow corner on the same layout (run record "Run
+release4").
 
 Clock slew is 102.6 ps at the typical corner (150 allowed), against
 154.65 ps in run ``release3``. Placed cells 62,777, cell area 1.279 mm2,
