@@ -12,10 +12,11 @@ SRAMs inside. It has one supply pair (``VDD`` and ``VSS``, 1.2 V) and routes
 its signals on Metal2 to Metal5.
 
 Every figure in this guide comes from run ``eco3``, the signed-off layout,
-unless another run is named. Run ``eco3`` is the ECO stage of ``make
-signoff`` on the routed base database of run ``release3``, and ``signoff run
-signoff/chehalis_gzc.toml -D variant=eco --release`` at commit ``60b4e41``
-(release 1.0) gave ``SIGNOFF PASS`` on it. What the ports do is specified in
+unless another run is named. Run ``release4``, ``make signoff`` on a clean
+clone of release 1.0 (commit ``98eef1f``), rebuilt that layout with every
+sign-off figure equal, gave ``SIGNOFF PASS``, and passed the release bars
+(``signoff run signoff/chehalis_gzc.toml -D variant=eco --release``) at the
+same commit. What the ports do is specified in
 the interface specification, which this guide does not repeat.
 
 Pins
@@ -445,11 +446,8 @@ Metal1 wire, and 45.4% on a Metal1 segment that lies on no wire or pin and
 was judged at the minimum width.
 
 The GDS contains filler cells in the rows, but no metal or active fill. Its
-DRC in run ``eco3`` ran the kit's main rules and was clean, without the
-density rules. The sign-off command leaves the kit's extra rules out of a
-release run of over 10,000 cells. They were last run, and clean, on the layout
-of run ``release3``, which has the same base database as run ``eco3`` and an
-earlier version of the ECO. You must fill the block area and check density at
+DRC in run ``release4`` ran the kit's main and extra rules and was clean,
+without the density rules. You must fill the block area and check density at
 the chip level. The SRAMs were checked as black boxes in DRC and LVS.
 
 The LEF abstract gives the gate area on the net of each input
@@ -491,11 +489,12 @@ in this section is an estimate, as is the IR drop built on it.
 Sign-off and open items
 -----------------------
 
-The block is signed off. ``signoff run signoff/chehalis_gzc.toml -D
-variant=eco --release`` at commit ``60b4e41`` passed every check with the
-release bars on the layout of run ``eco3`` (31 checks passed, and ``frozen``,
-``rebuilt`` and ``levels`` had nothing to judge), and ``signoff/pending`` is
-empty. Run ``release2`` was the last full ``make signoff`` before the ECO
+The block is signed off. ``make signoff`` on a clean clone of commit
+``98eef1f`` (run ``release4``) gave ``SIGNOFF PASS``, and ``signoff run
+signoff/chehalis_gzc.toml -D variant=eco --release`` on its database at the
+same commit passed every check with the release bars (31 checks passed, and
+``frozen``, ``rebuilt`` and ``levels`` had nothing to judge).
+``signoff/pending`` is empty. Run ``release2`` was the last full ``make signoff`` before the ECO
 stage was added to it, and ended in ``SIGNOFF FAIL``.
 
 .. list-table::
@@ -533,22 +532,17 @@ The sign-off command does not judge the following, which stay open:
 - The clock tree is long (mean register arrival 2.78 ns at the slow corner),
   because a few clock gates drive registers spread across the die. The
   ``clk`` arrivals under Clocks carry this latency. Cloning those gates
-  shortened the tree by 0.55 ns at global routing (run record "Runs
-  xcts_base and xcts_try1 to xcts_try3"), but the change was neither routed
-  nor signed off and is not in the flow.
+  shortened the tree by 0.5 ns, but once routed it gained only 0.04 ns of
+  setup for 4% more power, and it is not in the flow (run record "Runs
+  xcts_base and xcts_try1 to xcts_try3", section Run xclone).
 - The cell count (58,326 synthesized, 62,777 placed) is about twice the
   specification's estimate of 32,000, at every ``CANDIDATES`` setting tried
   (run record "Run c4").
 - A placement region per lane made placement worse and was rejected (run
   record "Runs xreg_base, xreg_lane_names and xreg_lane").
-- The layout of run ``eco3`` was built in two parts, the routed base
-  database of run ``release3`` and the ECO stage at commit ``a712c84``. A
-  full ``make signoff`` from a clean checkout of ``60b4e41`` is expected to
-  rebuild it, but was not run.
 
 The limits named in the sections above also remain. Density was not
-checked, no capture-mode patterns exist, the kit's extra DRC rules were not
-run on this layout, and power and IR drop are estimates at the typical
+checked, no capture-mode patterns exist, and power and IR drop are estimates at the typical
 corner.
 
 Views
@@ -603,7 +597,8 @@ LEF, the LEF and Liberty placed as a macro in OpenROAD and timed at its ports,
 and the netlist, SPEF and SDC in OpenSTA against the sign-off slack. ``make
 views-readback-bad`` shows each read-back failing on a bad copy of its view.
 ``make signoff`` runs both. On the views of run ``eco3``, checked against the
-passing sign-off at ``60b4e41``, every read-back passed. The GDS matched the
+passing sign-off at ``60b4e41``, every read-back passed, and so did every
+read-back in run ``release4``. The GDS matched the
 LEF's outline and its 335 pin labels. The netlist, SPEF and SDC came within
 2.7 ps of the sign-off slack in both modes at every corner, and the timing
 model within 0.2 ps of the flat block at every port (the resets' setup is not

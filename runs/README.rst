@@ -359,6 +359,26 @@ the kit's deck is in the run record.
      - -
      - -
      - ``fac7b25`` with buffers every 400 um
+   * - ``release4``
+     - GDS, ECO, sign-off
+     - +0.207
+     - 0
+     - +0.031
+     - 0
+     - 0 router markers, kit deck clean with extra rules
+     - 1.279
+     - 67.6%
+     - ``98eef1f``, release 1.0
+   * - ``xclone``
+     - routed ECO, sign-off timing, 6 threads
+     - +0.247
+     - 0
+     - +0.034
+     - 0
+     - 0 router markers
+     - -
+     - -
+     - ``98eef1f`` with clock gates cloned over 500 um, ECO of ``284d4d4``
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Earlier versions of this table gave the flow's design area from the clock
@@ -422,4 +442,6 @@ Records:
   ``xreg_lane_names`` and ``xreg_lane``), rejected.
 - ``clock_tree.rst``: what makes the clock tree long, and clock gates
   cloned where their registers are far apart (runs ``xcts_base`` to
-  ``xcts_try3``).
+  ``xcts_try3``, and ``xclone``, routed).
+- ``release4.rst``: ``make signoff`` on a clean clone of release 1.0, which
+  rebuilt run ``eco3``'s layout and passed.

@@ -355,3 +355,85 @@ A longer buffer distance is not worth taking. It shortens the tree by about
 cloning it missed setup (``xcts_try2``), and alone it left the ``clk`` group
 0.03 ns worse than the baseline, its whole gain being the port crossing's
 (``xcts_try3``).
+
+Run xclone: the cloned tree routed
+----------------------------------
+
+Run ``xclone`` takes ``xcts_try1``'s setting through the whole flow. It is
+``make flow-finish FLOW_CORES=6 PRE_CTS_TCL=$PWD/flow/cts_pre_clone.tcl
+CLOCK_GATE_SPAN=500`` on a clean clone of ``98eef1f`` (1 h 13 min to GDS),
+followed by ``make flow-eco FLOW_CORES=6`` on its routed base database. It
+places exactly as run ``release4``, which was built from the same commit at
+the same time with the stock setting. The tree report at the clock tree
+stage gives the same picture as at global routing before:
+
+.. code-block:: text
+
+   Mean register arrival at the slow corner: 3.082 ns, SRAM target 2.582 ns   (release4)
+   Mean register arrival at the slow corner: 2.568 ns, SRAM target 2.068 ns   (xclone)
+
+The first ECO on this layout left two nets open. The sign-off command's
+``routing`` check found them:
+
+.. code-block:: text
+
+   fail opens: 2 of 60666 signal nets open: net31761 (u_lane1.u_bank_ctrl.capture_data[23]$_DFF_P_/CLK
+   on Metal1 at 1328.598 1037.865 um does not reach far_clock_buffer31770/X), ...
+
+These are the nets of the two far clock sink buffers. The ECO script
+inserted those buffers before the global router started to track changes,
+and cleared the wires of changed signal nets only, so the new clock nets
+were never routed. In run ``release4`` the legalizer moved the same two
+buffers after tracking began, and the router picked them up by that
+chance. Commit ``284d4d4`` inserts the buffers after
+``global_route -start_incremental`` and clears the wires of changed clock
+nets as well. With it the ECO on ``xclone`` routed 7 nets (4 before) with
+no marker, and ``routing`` passed. The same ECO on run ``release4``'s base
+routed 73 nets (69 before).
+
+Sign-off command, ``--only routing,antenna,slack,clocks,electrical`` after
+the fixed ECO, and ``power`` and ``ir`` from the first ECO, whose cells were
+the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release4`` (stock tree)
+     - ``xclone`` (gates cloned)
+   * - Setup, slow / typical / fast (ns)
+     - +0.207 / +1.851 / +2.437
+     - +0.247 / +1.909 / +2.447
+   * - Hold, slow / typical / fast (ns)
+     - +0.032 / +0.069 / +0.031
+     - +0.144 / +0.093 / +0.034
+   * - Setup before the ECO, slow, ECO's timing (ns)
+     - +0.304
+     - +0.245
+   * - ECO hold buffers
+     - 34
+     - 2
+   * - Clock slew, typical (ps)
+     - 102.6
+     - 82.5
+   * - Power, typical, workload (mW)
+     - 66.66
+     - 69.37
+   * - IR drop, VDD (%)
+     - 0.19
+     - 0.14
+   * - Wire (m)
+     - 4.064
+     - 4.053
+
+Most of the 0.30 ns that cloning gained at global routing was gone once the
+stock tree's layout was routed and extracted. After the ECO, cloning is
+ahead by 0.04 ns of setup at the slow corner and 0.11 ns of hold, with 20 ps
+less clock slew and 4% more power, from the extra clock gates and their
+trees. The worst setup path is the same kind in both, an SRAM read register
+of a bank controller into the finder's half-word stage, so the SRAM read
+path and not the clock tree binds at the slow corner.
+
+The gain is too small to justify a new release. Cloning is not in the flow.
+The ``rtl``, ``equiv``, ``gatesim``, ``crossings``, DRC and LVS checks were
+not run on ``xclone``.

@@ -7,9 +7,10 @@ range result per pixel on an AXI4-Stream port. It is closed flat on IHP
 SG13G2 at 136 MHz with ten `RM_IHPSG13_1P_256x32_c2_bm_bist` SRAMs, which
 replace the five withdrawn 256x64 macros of the original plan.
 
-![Routed layout of run eco3](runs/eco3_routed.png)
+![Routed layout of run release4](runs/eco3_routed.png)
 
-The picture is the routed GDS of run `eco3`, the signed-off layout (Metal2
+The picture is the routed GDS of run `release4`, the signed-off layout, which
+is byte for byte the picture of run `eco3` (Metal2
 red, Metal3 green, Metal4 blue, Metal5 orange, the grid's top metals grey):
 the ten SRAMs in rows along the north and south edges and in the middle of the west half,
 and the keep-out at the north-east corner, crossed only by the grid. The
@@ -17,33 +18,32 @@ units' picture of the same layout is `runs/eco3_units.png`.
 
 ## Status
 
-The design is signed off. `signoff run signoff/chehalis_gzc.toml -D
-variant=eco --release` at commit `60b4e41` gives `SIGNOFF PASS` on the
-layout of run `eco3` (31 checks passed, and `frozen`, `rebuilt` and
-`levels` have nothing to judge). Run `eco3` is the ECO stage of `make
-signoff`, run at `a712c84` on the routed base database of run `release3`
-(`make signoff` on a clean clone of `8aaabbf`); nothing before the ECO
-stage changed between those commits. The figures below are that sign-off
-run's, and the path to them is in `runs/release3.rst` and in Release 1.0
-below. `signoff/pending` is empty.
+The design is signed off. Run `release4`, `make signoff FLOW_CORES=8` on a
+clean clone of commit `98eef1f`, built the design from an empty build folder
+and gave `SIGNOFF PASS` (DRC with the kit's extra rules included), and
+`signoff run signoff/chehalis_gzc.toml -D variant=eco --release` on its
+database at the same commit passed all 31 checks (`frozen`, `rebuilt` and
+`levels` have nothing to judge). It rebuilt the layout of run `eco3`, on
+which the figures below were first recorded, with every figure equal. The
+run record is `runs/release4.rst`, and `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench, run `eco3` |
-| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench, run `eco3` |
-| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench, run `eco3` |
-| Core clock, slow corner with OCV | 136 MHz | WNS +0.207 ns, no failing endpoint; +1.851 ns typical, +2.437 ns fast | sign-off, run `eco3` |
-| Hold, every corner | met | +0.032 ns slow, +0.069 ns typical, +0.031 ns fast | sign-off, run `eco3` |
-| Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 102.6 ps (150 allowed) | sign-off, run `eco3` |
-| Static IR drop per rail | at most 3% | 0.19% (2.31 mV) | sign-off, run `eco3` |
-| DRC and LVS | clean | clean; the release run checks the kit's main rules only (its extra rules are left out above 10,000 cells), and the extra rules were clean on run `release3`'s ECO layout; density not checked | sign-off, runs `eco3` and `release3` |
-| Grid current against the kit's DC limits | within | 45.4% of the limit at worst (Metal1, a segment off any wire judged at the minimum width) | `make current-check`, run `eco3` |
-| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check`, run `release3` |
-| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,326 synthesized at C = 2, 62,777 routed (2,158 tie cells) | run `eco3` |
-| Utilization of the free area | 52% at the start | 56.5% at placement, 67.6% routed (1.279 mm2 of cells in 1.890 mm2 of free rows) | `make cell-area`, runs `release3` and `eco3` |
-| Outline | die at most 2,789,300 um2, aspect 1.2 to 1.3 | 2,789,226 um2, 1.245 | sign-off goals, run `eco3` |
+| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench, run `release4` |
+| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench, run `release4` |
+| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench, run `release4` |
+| Core clock, slow corner with OCV | 136 MHz | WNS +0.207 ns, no failing endpoint; +1.851 ns typical, +2.437 ns fast | sign-off, run `release4` |
+| Hold, every corner | met | +0.032 ns slow, +0.069 ns typical, +0.031 ns fast | sign-off, run `release4` |
+| Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 102.6 ps (150 allowed) | sign-off, run `release4` |
+| Static IR drop per rail | at most 3% | 0.19% (2.31 mV) | sign-off, run `release4` |
+| DRC and LVS | clean | clean, with the kit's main and extra rules (the release bars leave the extra rules out above 10,000 cells); density not checked | sign-off, run `release4` |
+| Grid current against the kit's DC limits | within | 45.4% of the limit at worst (Metal1, a segment off any wire judged at the minimum width) | `make current-check`, run `release4` |
+| Withdrawn 256x64 shape in any RTL, netlist, DEF or flow file | none | none found | `make macro-check`, run `release4` |
+| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,326 synthesized at C = 2, 62,777 routed (2,158 tie cells) | run `release4` |
+| Utilization of the free area | 52% at the start | 56.5% at placement, 67.6% routed (1.279 mm2 of cells in 1.890 mm2 of free rows) | `scripts/cell_area.py`, run `release4` |
+| Outline | die at most 2,789,300 um2, aspect 1.2 to 1.3 | 2,789,226 um2, 1.245 | sign-off goals, run `release4` |
 
-Power at the workload is 66.7 mW at the typical corner (run `eco3`), an
+Power at the workload is 66.7 mW at the typical corner (run `release4`), an
 estimate, since it rests on the SRAM's Liberty model and zero-delay
 activity.
 
@@ -69,9 +69,10 @@ Open items, none of which the sign-off command judges:
 
 - The clock tree is long (mean register arrival 2.78 ns at the slow
   corner) because a few clock gates drive registers spread across the die.
-  Cloning those gates shortened the tree by 0.55 ns at global routing
-  (run record "Runs xcts_base and xcts_try1 to xcts_try3"), but the change
-  has not been routed or signed off and is not in the flow.
+  Cloning those gates shortened the tree by 0.5 ns, but once routed it
+  gained only 0.04 ns of setup, for 4% more power, so it is not in the flow
+  (run record "Runs xcts_base and xcts_try1 to xcts_try3", section Run
+  xclone).
 - The cell count is about twice the specification's estimate of 32,000 at
   every `CANDIDATES` setting (run record "Run c4").
 - A region per lane made placement worse and was rejected (run record
@@ -79,28 +80,29 @@ Open items, none of which the sign-off command judges:
 
 ## Release 1.0
 
-Release 1.0 is commit `60b4e41`. On it, `signoff run
-signoff/chehalis_gzc.toml -D variant=eco --release --out
-build/signoff/release2nd` passed every check in 1,383 s (DRC and LVS
-included) on the layout of run `eco3`.
+Release 1.0 is commit `98eef1f`. Run `release4` is `make signoff
+FLOW_CORES=8` on a clean clone of it, started with an empty build folder:
 
-That layout was built in two parts, not by one `make signoff` from a clean
-checkout of `60b4e41`:
+| Step | Time | Result |
+| --- | --- | --- |
+| Synthesis to routed GDS (`flow-finish`) | 1 h 01 min | 0 router markers |
+| ECO stage (`flow-eco`) | 25 min | 3 buffers for clock slew and capacitance, 34 hold buffers, 69 nets rerouted, 0 markers, antennas clean |
+| `signoff run -D variant=eco` | 50 min | `SIGNOFF PASS`, DRC with the kit's extra rules in 2,977 s |
+| Own checks and views | 16 min | every check passed and every bad input failed |
+| `signoff run -D variant=eco --release` at `98eef1f` | 765 s | `SIGNOFF PASS`, 31 checks, `lock` and `record` included |
 
-| Part | Commit | Run | Result |
-| --- | --- | --- | --- |
-| Synthesis to routed GDS (`flow-finish`) | `8aaabbf`, clean clone | `release3` | 0 router markers; at `60b4e41` the flow differs only by the ECO script and by scripts it does not call |
-| ECO stage (`make flow-eco`, 8 threads) | `a712c84` | `eco3` | 3 buffers for clock slew and capacitance, 34 hold buffers, 69 nets rerouted, 0 markers, antennas clean |
-| Recorded figures (`--record`) | `a712c84` | `eco3` | 17 figures in `runs/signoff.csv` |
-| `signoff run --release` | `60b4e41` | `eco3` | `SIGNOFF PASS` |
+The layout is the one that runs `release3` and `eco3` first built in two
+parts (`runs/release3.rst`), and every sign-off figure is equal to the one
+recorded from run `eco3`. The run record, with the own checks and the
+view read-backs, is `runs/release4.rst`, and the hand-off views are built
+by `make views` (below).
 
-The flow repeats exactly at a fixed thread count (runs `b3` and `release2`
-built the same clock tree), so `make signoff FLOW_CORES=8` from a clean
-checkout of `60b4e41` is expected to rebuild the same layout; that full
-rebuild was not run. The same sign-off at `a712c84`, before the figures
-were recorded, passed every check except `record`. The project's own
-checks on the layout of run `eco3` are listed in `runs/release3.rst`, and
-the hand-off views are built by `make views` (below).
+Commits after the release change the tests, the documents and one step of
+the ECO script. Commit `284d4d4` makes the ECO insert its far clock sink
+buffers after the global router starts tracking changes and reroute changed
+clock nets too, which left two nets open on another layout (run record
+"Runs xcts_base and xcts_try1 to xcts_try3", section Run xclone). On
+release 1.0's layout it reroutes 73 nets in place of 69.
 
 ## RTL freeze
 
@@ -162,11 +164,11 @@ make signoff
 ```
 
 This clones the committed state into `build/release`, builds it to GDS
-(about 2 hours on 8 cores), repairs the routed database's last misses in
-the ECO stage (about an hour), and runs there `signoff run -D variant=eco`
-on the ECO's result in both modes (25 minutes to 2 hours, most of it DRC),
-the
-grid current density check (and its bad input), the scan shift simulation
+(1 to 2 hours on 8 cores), repairs the routed database's last misses in
+the ECO stage (25 to 60 minutes), and runs there `signoff run -D
+variant=eco` on the ECO's result in both modes (50 minutes to 2 hours, most
+of it DRC; 2 h 30 min in all in run `release4`), the grid current density
+check (and its bad input), the scan shift simulation
 on the routed netlist (and its bad input), the four-state reset check, the
 floorplan check and the withdrawn-shape check, writes the hand-off views and
 reads each back (`make views-readback`, and `views-readback-bad` on bad
