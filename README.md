@@ -154,7 +154,7 @@ This is the command that CI runs (`.ci/run`). It runs, in order:
   removed (`tests/cases/unreset_flop/`), both of which must fail,
 - the withdrawn-shape check over the sources and the whole build.
 
-A run takes about 35 minutes on 8 cores (35 minutes in CI's run at `867c18e`, the release record's commit). `build/` may be a link to a
+A run took 1,347 s with an empty HOME on a fresh clone of `bfe3df8`. `build/` may be a link to a
 folder elsewhere. Every result is rebuilt from the committed files.
 
 ## Sign-off and hand-off
