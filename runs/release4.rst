@@ -157,3 +157,57 @@ sign-off folder of the plain run, and all passed:
    * - Each read-back on its bad copy
      - failed, as it must (missing label, wrong SIZE, moved arc, halved
        capacitance)
+
+Run release5: the ECO fix from a clean checkout
+-----------------------------------------------
+
+Commit ``284d4d4`` changes the ECO script after the release (run record
+"Runs xcts_base and xcts_try1 to xcts_try3", section Run xclone). Run
+``release5`` is ``make signoff FLOW_CORES=8`` on a clean clone of that
+commit, started at 02:41 with an empty build folder, while other runs used
+the remaining cores.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Start (UTC)
+     - Time
+   * - Synthesis to GDS (``flow-finish``)
+     - 02:41
+     - 1 h 03 min
+   * - ECO stage (``flow-eco``), 34 hold buffers, 73 nets rerouted
+     - 03:44
+     - 26 min
+   * - ``signoff run -D variant=eco``
+     - 04:10
+     - 54 min (DRC 3,180 s, with the kit's extra rules)
+   * - Own checks and views
+     - 05:04
+     - 20 min
+
+.. code-block:: text
+
+   ECO: 73 nets to route again
+   PASS  routing      6 of 6 items passed, 423 s
+   PASS  lvs          10 of 10 items passed, 671 s
+   PASS  drc          3 of 3 items passed, 3180 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS chehalis_gzc-eco: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The base database is the one of run ``release4``, and the ECO made the same
+edits. It also cleared and rerouted the two leaf clock nets that lost a far
+sink and the two new nets, which the old script left to the router. The
+figures moved in the fifth digit: setup +0.20648 ns at the slow corner
+(+0.20654 ns in run ``release4``), hold +0.030901 ns at the fast corner
+(+0.030889 ns), power 66.662 mW (66.661 mW). The release bars at
+``284d4d4`` passed on the same ECO layout, built by ``make flow-eco`` at
+that commit on run ``release4``'s base database (31 checks, 670 s).
+
+The project's own checks in that run gave the same results as in run
+``release4``: grid current 45.4% of the Metal1 limit at worst (27.9% on a
+wire), scan shift through 8 chains and 10,541 flops, the four-state reset
+check, the floorplan and withdrawn-shape checks, and every view read-back
+(GDS, the LEF and Liberty at three corners within 0.0002 ns of the flat
+block, the netlist, SPEF and SDC within 0.0027 ns of the sign-off slack)
+passed, and each bad input failed.

@@ -101,8 +101,13 @@ Commits after the release change the tests, the documents and one step of
 the ECO script. Commit `284d4d4` makes the ECO insert its far clock sink
 buffers after the global router starts tracking changes and reroute changed
 clock nets too, which left two nets open on another layout (run record
-"Runs xcts_base and xcts_try1 to xcts_try3", section Run xclone). On
-release 1.0's layout it reroutes 73 nets in place of 69.
+"Runs xcts_base and xcts_try1 to xcts_try3", section Run xclone). Run
+`release5`, `make signoff FLOW_CORES=8` on a clean clone of `284d4d4`,
+rerouted 73 nets in place of 69 on release 1.0's base database and gave
+`SIGNOFF PASS` (DRC with the extra rules included) with every own check
+passing, and the release bars passed at that commit on the same ECO
+layout. Its figures differ from release 1.0's in the fifth digit (setup
++0.20648 ns against +0.20654 ns), as `runs/release4.rst` records.
 
 ## RTL freeze
 
