@@ -105,8 +105,8 @@ clock nets too, which left two nets open on another layout (run record
 `release5`, `make signoff FLOW_CORES=8` on a clean clone of `284d4d4`,
 rerouted 73 nets in place of 69 on release 1.0's base database and gave
 `SIGNOFF PASS` (DRC with the extra rules included) with every own check
-passing, and the release bars passed at that commit on the same ECO
-layout. Its figures differ from release 1.0's in the fifth digit (setup
+passing, and the release bars passed at that commit on the ECO layout that `make
+flow-eco` builds there from the same base database. Its figures differ from release 1.0's in the fifth digit (setup
 +0.20648 ns against +0.20654 ns), as `runs/release4.rst` records.
 
 ## RTL freeze
