@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/correlate.mk
 include flow/views.mk
 include tests/formal/formal.mk
+include eco/eco.mk
 
 .PHONY: test bench early xcheck xcheck-bad model-test vectors vectors-check macro-check macro-check-bad
 
@@ -82,10 +83,20 @@ signoff:
 	$(MAKE) -C $(RELEASE_DIR) signoff-here FLOW_CORES=$(FLOW_CORES)
 
 # Build to GDS, repair the last timing misses as an ECO on the routed
-# database, then run every check on the ECO's result even when one fails
+# database, then run every check on the ECO's result even when one fails.
+# Release 1.1's ECO then starts from that database, and both are signed off
+# side by side.
 signoff-here: flow-finish
 	$(if $(filter eco,$(SIGNOFF_VARIANT)),$(MAKE) flow-eco ECO_SOURCE=$(FLOW_RESULTS) FLOW_CORES=$(FLOW_CORES))
-	$(MAKE) -k signoff-checks
+	$(MAKE) -k -j2 signoff-release signoff-saturation
+
+.PHONY: signoff-release signoff-saturation
+signoff-release:
+	$(MAKE) -j1 -k signoff-checks
+
+signoff-saturation:
+	$(MAKE) -j1 saturation-eco FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) -j1 -k saturation-signoff-checks
 
 signoff-checks: signoff-run current-check current-check-bad scan-shift scan-shift-bad xcheck floorplan-check macro-check views views-readback views-readback-bad
 

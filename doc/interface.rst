@@ -409,13 +409,41 @@ Status fields, in the snapshot:
    * - 50
      - ``config_wanted``
      - The core waits for a configuration
-   * - 63:51
+   * - 54:51
+     - ``saturated_lanes``
+     - New in release 1.1. Bit N is 1 when an increment in lane N left a bin
+       at 65535 during the frame that ``frames`` counted last.
+   * - 63:55
      - zero
      -
 
 The status counters and flags live in the core and are cleared by a core
 reset. The ring keeps a copy that it refreshes continuously, so a snapshot
-can be up to 1 us old.
+can be up to 1 us old. A ring reset alone clears only that copy, and the next
+refresh restores the core's values.
+
+Bin saturation
+--------------
+
+This field is new in release 1.1. A bin holds at 65535, and a held bin raises
+the ambient estimate and flattens the peak, so ``saturated_lanes`` tells the
+host which lanes clipped in a frame. The host can then lower the SPAD bias or
+shorten the pass for those lanes.
+
+An increment is any bank write that applies one hit or a merged pair to a
+bin. An increment that leaves its bin at 65535 sets the lane's collecting
+flag, and a write of 65535 over a bin already at 65535 counts. Hits outside
+the pass's bins are not increments. Each lane collects over the coarse pass
+and every zoom pass of a frame.
+
+The four flags are published together in the cycle in which ``frames``
+counts the frame. Every collecting flag is cleared two cycles later, at the
+frame release that lets the ports reopen. A lane's event port stays closed
+from the end of its last readout until that release, so every write of the
+frame has landed before the publish and no write of the next frame can land
+before the clear. A snapshot therefore
+always pairs ``frames`` with the flags of the same frame. A core reset clears
+the collecting and the published flags.
 
 Configuration transfer
 ----------------------

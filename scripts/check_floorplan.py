@@ -23,10 +23,14 @@ def finish():
 
 
 # Read the flow settings
-if len(sys.argv) != 3:
-    print("usage: check_floorplan.py PLACED.odb CONFIG.mk")
+# A routed database, such as an ECO's, is held to every target but the
+# placement's utilization, which the tree, repair and fill have since raised.
+arguments = [argument for argument in sys.argv[1:] if argument != "--routed"]
+routed = "--routed" in sys.argv[1:]
+if len(arguments) != 2:
+    print("usage: check_floorplan.py PLACED.odb CONFIG.mk [--routed]")
     sys.exit(2)
-odb_path, config_path = sys.argv[1:3]
+odb_path, config_path = arguments
 settings = {}
 try:
     with open(config_path) as config:
@@ -86,8 +90,12 @@ for inst in block.getInsts():
 utilization = 100.0 * cell_area / row_area
 target = float(settings["UTILIZATION_TARGET"])
 tolerance = float(settings["UTILIZATION_TOLERANCE"])
-check("utilization of free area", abs(utilization - target) <= tolerance,
-      f"{utilization:.1f}% of {row_area / dbu / dbu / 1e6:.3f} mm2 (target {target:g} +- {tolerance:g})")
+if routed:
+    print(f"check utilization of free area: not judged on a routed database, "
+          f"{utilization:.1f}% of {row_area / dbu / dbu / 1e6:.3f} mm2", flush=True)
+else:
+    check("utilization of free area", abs(utilization - target) <= tolerance,
+          f"{utilization:.1f}% of {row_area / dbu / dbu / 1e6:.3f} mm2 (target {target:g} +- {tolerance:g})")
 
 # Keep-out at the north-east core corner
 size = int(round(keepout_size * dbu))

@@ -47,11 +47,22 @@ def run(command, log_path, environment=None, echo=None):
 
 
 # Read the arguments and the kit
-if len(sys.argv) not in (2, 3):
-    print("usage: scan_shift.py DATABASE.odb [WORK_DIR]")
+# An ECO that stitches new flops into the chains gives their lengths in a
+# file of lines "chain clock length".
+arguments = sys.argv[1:]
+lengths_path = None
+if "--lengths" in arguments:
+    position = arguments.index("--lengths")
+    if position + 1 >= len(arguments):
+        print("usage: scan_shift.py DATABASE.odb [WORK_DIR] [--lengths FILE]")
+        sys.exit(2)
+    lengths_path = Path(arguments[position + 1]).absolute()
+    del arguments[position:position + 2]
+if len(arguments) not in (1, 2):
+    print("usage: scan_shift.py DATABASE.odb [WORK_DIR] [--lengths FILE]")
     sys.exit(2)
-database = Path(sys.argv[1]).absolute()
-work = Path(sys.argv[2] if len(sys.argv) == 3 else ROOT / "build/scan" / database.stem).absolute()
+database = Path(arguments[0]).absolute()
+work = Path(arguments[1] if len(arguments) == 2 else ROOT / "build/scan" / database.stem).absolute()
 if not database.is_file():
     fail(f"no database at {database}")
 kit = Path(os.environ.get("PDK_ROOT", "")) / "ihp-sg13g2/libs.ref"
@@ -161,6 +172,25 @@ for index, clock in enumerate(CHAIN_CLOCKS):
     part = CHAIN_CLOCKS[:index].count(clock)
     count = flops_on.get(clock, 0)
     expected.append((part + 1) * count // chains - part * count // chains)
+
+# Take the ECO's lengths instead, where given, and hold them to the clock counts
+if lengths_path is not None:
+    if not lengths_path.is_file():
+        fail(f"no chain lengths at {lengths_path}")
+    expected = [0] * len(CHAIN_CLOCKS)
+    for line in lengths_path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 3 or not fields[0].isdigit() or not fields[2].isdigit():
+            fail(f"cannot read chain length line '{line}' in {lengths_path.name}")
+        index, clock, length = int(fields[0]), fields[1], int(fields[2])
+        if index >= len(CHAIN_CLOCKS) or CHAIN_CLOCKS[index] != clock:
+            fail(f"chain {index} on {clock} in {lengths_path.name} is not a chain of this design")
+        expected[index] = length
+    for clock in sorted(set(CHAIN_CLOCKS)):
+        listed = sum(length for index, length in enumerate(expected) if CHAIN_CLOCKS[index] == clock)
+        if listed != flops_on.get(clock, 0):
+            fail(f"{lengths_path.name} gives {listed} flops on {clock}, the clock network {flops_on.get(clock, 0)}")
+    say(f"chain lengths from {lengths_path.name}")
 say(f"expected chain lengths {' '.join(str(length) for length in expected)}, {scan_flops} scan flops")
 
 # Put the delayed wrappers in place of the scan flops
