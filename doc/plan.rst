@@ -347,3 +347,64 @@ own outside the halo, since the SRAM allows 0.6 ns and its inputs have
 several nanoseconds of setup to spare. Signals route on Metal2 to Metal5 with
 the global router's capacity reduced by 65% on Metal2, 50% on Metal3 and 15%
 above, and the free rows are filled with plain fill cells.
+
+Release 1.1: bin saturation as an ECO
+-------------------------------------
+
+Release 1.1 adds the per-lane ``saturated_lanes`` field to the status word
+(Chehalis-GZC interface, section Bin saturation). Release 1.0's RTL and
+testbench stay as released, so that ``make`` still rebuilds its database. The
+change is an RTL patch, a testbench patch and a model patch under ``eco/``,
+which ``make`` applies to a copy under ``build/saturation/src``, and a script
+that edits release 1.0's routed database.
+
+Each bank controller compares the write register's four bins with 65535
+while the bank write is pending. The write register holds no bin index, so
+all four bins are tested. Bins start each pass at zero, so a bin at 65535 in
+a written word was brought there by an increment of the same pass, and the
+result equals a test of the written bin alone. The collecting flop sits in
+the bank controller and clears at the frame release. The sequencer publishes
+the four flags with the frame count, from registers on the frame count's
+clock gate. The status word grows from 51 to 55 bits in the sequencer, the
+ring's hold register and its mirror, and the ring's shift stages 51 to 54
+load the new mirror bits. That is 16 new registers, every one an enable flop
+with a scan twin and no new clock gate, and 98 cells of compare and enable
+logic as the patched synthesis maps them (four 16-bit AND trees are most of
+it).
+
+The ECO runs in steps, each a script under ``flow/saturation_*.tcl`` that
+saves a database:
+
+#. ``add``: the new registers are created with the patched synthesis's names
+   and their fan-in cones are copied from the patched netlist, with each
+   cone input read from the released register of the same name. The four
+   changed shift stages keep their gate and gain an AND-OR cell that adds
+   the mirror bit, so no released cell is removed.
+#. ``place``: new registers behind a clock gate are put beside that gate's
+   released registers, and the other new cells at the mean of the cells they
+   connect to. The legalizer then fills free sites with every released cell
+   locked.
+#. ``scan``: each new flop goes into the chain of its clock ahead of the
+   nearest released flop, and the new chain lengths are written for the scan
+   shift check.
+#. ``clock``: each new flop's clock comes from a twin of a nearby leaf buffer
+   of the tree that the patched netlist puts it on, never from an SRAM tap
+   or a clock gate. Where the leaf buffer's input already carries 8 loads,
+   the buffer above it is twinned too, so the twins keep the released number
+   of stages. Reset and ``scan_en`` come from a nearby net of the same tree
+   with room, or else from a twin of its buffer.
+#. ``repair``: a new load on a released net over the fanout limit moves to a
+   copy of the same signal with room. Long new nets are buffered, and slew
+   and capacitance are repaired on nets that new cells drive, with every
+   released cell and net held.
+#. ``route``: the nets of the new cells are routed again incrementally, then
+   antennas are repaired and the rows filled.
+#. ``extract`` and ``fix``: the routed ECO is extracted at both corners.
+   A released net that a new load takes over its slew or capacitance limit
+   gives its new loads to a buffer beside its driver, and each register input
+   on a changed net that misses hold by the 0.03 ns margin gets a delay cell.
+   The fix's nets are then routed again.
+
+The configuration ``chehalis_gzc_saturation`` signs off the result with the
+release's limits and a frozen table that keeps release 1.0's ports, pins, pin
+order, outline and placement.

@@ -50,7 +50,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "build/saturation/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -62,7 +63,10 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=stall",
-      "+test=disable"
+      "+test=disable",
+      "+test=saturated_lanes +cases=build/saturation/src/tests/cases",
+      "+test=saturation_edges",
+      "+test=saturation_resets"
     ]
   },
   "spec": "doc/interface.rst",

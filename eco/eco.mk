@@ -15,10 +15,16 @@ saturation-src:
 	for patch in $(SAT_PATCHES); do \
 	  patch --quiet --no-backup-if-mismatch -d $(SAT_SRC) -p1 < $$patch || exit 1; \
 	done
+	$(PYTHON) $(SAT_SRC)/model/test_model.py
+	$(PYTHON) $(SAT_SRC)/model/gen_cases.py --check --out tests/cases
+	$(PYTHON) $(SAT_SRC)/model/gen_cases.py --case saturation --out $(SAT_SRC)/tests/cases
 
-# Run the patched bench, coverage and mutants through the sign-off command
+# Run the patched bench, coverage and mutants through the sign-off command.
+# The default draw has no mutant in the saturation logic, so a second draw
+# with seed 1 follows, which has two there as long as the patch text stays.
 saturation-bench: saturation-src
-	$(SIGNOFF) run $(SAT_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/saturation_bench
+	$(SIGNOFF) run $(SAT_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/saturation_bench
+	$(SIGNOFF) run $(SAT_CONFIG) -j 6 --seed 1 --only lock,design,bench,mutants --out build/signoff/saturation_bench_seed1
 
 # Synthesize the patched RTL with the release's script
 SAT_VERILOG = $(addprefix $(CURDIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
@@ -29,7 +35,7 @@ saturation-synth: saturation-src
 SAT_SOURCE  ?= build/flow/eco/results
 SAT_RESULTS := build/flow/saturation/results
 SAT_CONES   := $(CURDIR)/build/flow/saturation/objects/cones.tcl
-SAT_STEPS   := add place scan clock repair route
+SAT_STEPS   := add place scan clock repair route extract fix
 
 .PHONY: saturation-eco saturation-start $(addprefix saturation-,$(SAT_STEPS)) saturation-finish
 

@@ -7,17 +7,6 @@ source $::env(SATURATION_CONES)
 set block [ord::get_db_block]
 set released [read_released]
 
-# Count a net's loads, antenna diodes aside
-proc load_count {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_antennanp]} {
-      incr loads
-    }
-  }
-  return $loads
-}
-
 # Find the buffers to twin above a released pin
 # A clock leaf qualifies when a buffer drives it and every sink is a
 # register's clock pin. That rules out clock gates and the SRAM taps, which
@@ -65,7 +54,9 @@ proc twin_chain {iterm kind} {
 
 # Find a released reset or scan enable net with room, near a new flop
 # These nets are constant in the functional mode, so a nearby net of the
-# same tree serves as well as a twin, and costs no cell.
+# same tree serves as well as a twin, and costs no cell. The scan enable is
+# taken from registers of the same clock, since its delay to the ring's
+# registers is bounded by the crossing's maximum delay.
 proc pick_net {block inst candidates pin} {
   lassign [$inst getLocation] x y
   set limit [ord::microns_to_dbu 100]
@@ -101,13 +92,6 @@ proc pick_chain {block inst candidates pin kind} {
   utl::error FLW 963 "No released $kind driver qualifies for [$inst getName]."
 }
 
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[dict exists $released [$inst getName]] && [$inst findITerm SCE] ne "NULL"} {
-    lappend scan_flops $inst
-  }
-}
-
 # Give each new flop a twin of a qualifying driver, one twin per driver
 set twins {}
 set count 0
@@ -123,7 +107,7 @@ foreach item $new_registers {
     lappend reset_candidates [$block findInst [db_name $sibling]]
   }
   foreach {pin kind candidates} [list CLK clock $clock_candidates RESET_B reset $reset_candidates \
-                                   SCE scan_en $scan_flops] {
+                                   SCE scan_en $clock_candidates] {
     if {$kind ne "clock"} {
       set net [pick_net $block $inst $candidates $pin]
       if {$net ne ""} {

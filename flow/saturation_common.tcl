@@ -33,8 +33,8 @@ proc new_cells {block released} {
   return $cells
 }
 
-# Legalize the new cells and keep every released cell where it was
-# The released cells are locked, so the legalizer fills free sites only.
+# Legalize the new cells and keep every kept cell where it was
+# The kept cells are locked, so the legalizer fills free sites only.
 proc legalize_new {block released} {
   set before {}
   foreach inst [$block getInsts] {
@@ -118,4 +118,76 @@ proc clock_port {net} {
     set net $next
   }
   return ""
+}
+
+# Count a net's loads, antenna diodes aside
+proc load_count {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_antennanp]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Route again every net on the given cells
+# The global router routes only nets that change while it tracks changes. A
+# net with a wire is cleared and reconnected once. A net that was never
+# routed is unknown to it, so it is built again under its own name.
+proc route_nets_of {block cells list_file} {
+  set nets {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  global_route -start_incremental
+  set file [open $list_file w]
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      set iterm [lindex [$net getITerms] 0]
+      $iterm disconnect
+      $iterm connect $net
+    } else {
+      set fresh [odb::dbNet_create $block ${name}_fresh]
+      $fresh setSigType [$net getSigType]
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $fresh setNonDefaultRule [$net getNonDefaultRule]
+      }
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $fresh
+      }
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $fresh
+      }
+      odb::dbNet_destroy $net
+      $fresh rename $name
+    }
+    puts $file $name
+  }
+  close $file
+  puts "Nets to route: [dict size $nets]"
+  global_route -end_incremental
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $list_file]]_drc.rpt -verbose 1
+
+  # Repair antennas, with a detailed route after each round
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $list_file]]_drc.rpt -verbose 1
+    incr antenna_rounds
+  }
+  if {[check_antennas]} {
+    utl::warn FLW 970 "Antenna violations remain after $antenna_rounds rounds of repair."
+  }
 }

@@ -105,3 +105,17 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 22.0]
 output_ns = [0.0, 22.0]
+
+# Result order: a formatter that takes the same lane again fails the bench
+[[fault]]
+patch = "tests/cases/saturation_faults/reverse_round_robin.patch"
+fails = "bench:run/test=core_reset"
+
+# Saturation flags published at the final marker, or kept through a core reset
+[[fault]]
+patch = "tests/cases/saturation_faults/publish_at_final_marker.patch"
+fails = "bench:run/test=saturation_edges"
+
+[[fault]]
+patch = "tests/cases/saturation_faults/collecting_kept_in_reset.patch"
+fails = "bench:run/test=saturation_resets"
