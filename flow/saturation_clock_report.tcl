@@ -1,13 +1,16 @@
 # Chehalis-GZC saturation ECO, clock arrivals of the new flops
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_final.odb 6_1_fill.sdc
 source [file join [file dirname [info script]] saturation_common.tcl]
 set block [ord::get_db_block]
 set released [read_released]
-read_spef $::env(SATURATION_SPEF)
+read_spef -corner $::env(SATURATION_CORNER) $::env(SATURATION_SPEF)
 set_propagated_clock [all_clocks]
 set corner $::env(SATURATION_CORNER)
+
+# Time the design once, since the arrival properties read the search
+report_worst_slack -max -digits 4
 
 # Sum the released registers' arrivals by clock port
 set sum {}
@@ -15,7 +18,7 @@ set count {}
 set new_sinks {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential] || [$clock_pin getNet] eq "NULL"} {
+  if {$clock_pin eq "NULL" || [$inst findITerm Q] eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
   set port [clock_port [$clock_pin getNet]]

@@ -142,6 +142,20 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Count the ECO's cells by master
+set masters {}
+set added [new_cells $block $released]
+foreach inst $added {
+  dict incr masters [[$inst getMaster] getName]
+}
+set file [open $::env(RESULTS_DIR)/7_8_cells_added.txt w]
+dict for {master count} $masters {
+  puts $file "$master $count"
+}
+puts $file "total [llength $added]"
+close $file
+puts "ECO cells added: [llength $added]"
+
 orfs_write_db $::env(RESULTS_DIR)/7_8_saturation_fix.odb
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -138,9 +138,20 @@ for net in block.getNets():
                 shapes_inside.append(f"{net.getName()} {'/'.join(sorted(layers))}")
     wire = net.getWire()
     if wire is not None:
-        wire_box = wire.getBBox()
-        if wire_box is not None and inside(wire_box):
-            shapes_inside.append(f"{net.getName()} routed wire")
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        shape = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(shape):
+                box = shape.shape
+                if box.isVia():
+                    via = box.getTechVia() or box.getVia()
+                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                else:
+                    layers = {box.getTechLayer().getName()}
+                if layers & low_layers and inside(box.getBox()):
+                    shapes_inside.append(f"{net.getName()} routed wire")
 for bterm in block.getBTerms():
     for pin in bterm.getBPins():
         for box in pin.getBoxes():

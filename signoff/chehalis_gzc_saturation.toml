@@ -119,3 +119,20 @@ fails = "bench:run/test=saturation_edges"
 [[fault]]
 patch = "tests/cases/saturation_faults/collecting_kept_in_reset.patch"
 fails = "bench:run/test=saturation_resets"
+
+# The ECO's own targets
+# The ECO counts 141 cells of its own: 16 registers, 102 logic cells (the
+# cones and the ring's four AND-OR cells), 12 clock buffers, 9 buffers and
+# delay cells and 2 antenna diodes. It moves no released cell. It routes 451
+# nets itself, and the router reroutes some of their neighbours.
+[[goal]]
+figure = "cells_added"
+max = 141
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

@@ -3,7 +3,8 @@
 read_db $::env(GOOD_ODB)
 set block [ord::get_db_block]
 
-# Find the scan pin that a net feeds, through any buffers on the way
+# Find the scan pin that a net feeds, through any buffers or delay cells on
+# the way, since a routed design has hold delay cells on its scan paths
 proc scan_load {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
@@ -12,7 +13,8 @@ proc scan_load {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master])} {
       set found [scan_load [[$inst findITerm X] getNet]]
       if {$found ne "NULL"} {
         return $found
