@@ -128,10 +128,11 @@ saturation-current-check-bad:
 
 # Simulate the patched netlist in four states from reset
 saturation-xcheck:
-	scripts/xcheck.sh $(SAT_NETLIST)
+	XCHECK_OUT=build/xcheck_saturation scripts/xcheck.sh $(SAT_NETLIST)
 
 saturation-xcheck-bad:
-	@if scripts/xcheck.sh $(SAT_NETLIST) +skip_reset > build/saturation-xcheck-bad.log; then \
+	@if XCHECK_OUT=build/xcheck_saturation scripts/xcheck.sh $(SAT_NETLIST) +skip_reset \
+	    > build/saturation-xcheck-bad.log; then \
 	  echo "saturation-xcheck-bad: the check passed with unknown resets"; exit 1; \
 	else \
 	  echo "saturation-xcheck-bad: the check failed with unknown resets, as it must"; \
@@ -139,7 +140,8 @@ saturation-xcheck-bad:
 	mkdir -p build/xcheck
 	awk -v flop='$(UNRESET_FLOP)' -f tests/cases/unreset_flop/remove_reset.awk $(SAT_NETLIST) \
 		> build/xcheck/saturation_unreset.v
-	@if scripts/xcheck.sh build/xcheck/saturation_unreset.v > build/saturation-xcheck-unreset.log; then \
+	@if XCHECK_OUT=build/xcheck_saturation scripts/xcheck.sh build/xcheck/saturation_unreset.v \
+	    > build/saturation-xcheck-unreset.log; then \
 	  echo "saturation-xcheck-bad: the check passed a flop without reset"; exit 1; \
 	else \
 	  echo "saturation-xcheck-bad: the check failed on a flop without reset, as it must"; \

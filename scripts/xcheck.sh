@@ -4,7 +4,7 @@ set -euo pipefail
 
 netlist=${1:?usage: xcheck.sh NETLIST [PLUSARGS]}
 shift
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p $out
 
