@@ -172,6 +172,72 @@ named by their plusargs (``test=...``).
      - ``test=core_reset`` (a load while the resend after a core reset is
        in flight), ``test=disable`` (two loads within one transfer)
 
+Release 1.1
+-----------
+
+The plan for the saturation field of release 1.1 was reviewed the same way,
+from the requirements, the plan, the interface and the released RTL. The
+runs named below use the patched testbench and RTL (``make
+saturation-bench``), and the layout runs are those of the ECO
+(``runs/saturation.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A hit to a bin at 65535 two cycles before lane 0's final marker
+       writes in the cycle of the marker. Publishing and clearing at each
+       lane's own marker either loses that saturation or gives it to the
+       next frame, and pairs ``frames`` = k with lane 0's flag of frame
+       k + 1 and lane 3's of frame k.
+     - serious
+     - The sequencer publishes all four flags when ``frames`` counts the
+       frame, and the collecting flags clear at the frame release two
+       cycles later. The event ports stay closed between the two.
+     - ``test=saturation_edges`` (clipping on the last hits before the
+       final marker, the next frame unsaturated, final markers up to 1,600
+       cycles apart with results held) and ``test=saturated_lanes``
+       (snapshots checked frame by frame against the patched model)
+   * - E2
+     - Every register leaf already carries 8 sinks, and the only leaves
+       with room near the bank controllers are the SRAM taps, which run
+       0.4 to 0.6 ns early. A new flop there misses shift-mode hold into
+       its scan successor by about 0.15 ns.
+     - serious
+     - Each new flop is clocked from a twin of a nearby leaf buffer of its
+       own tree (and of the buffer above it where the leaf's input is
+       full), never from an SRAM tap or a clock gate. Reset and
+       ``scan_en`` come from nearby nets of the same tree with room.
+     - ECO run ``sat2``: new sinks 0.04 to 0.24 ns after the mean register
+       arrival at the slow corner and 0.05 to 0.11 ns at the fast corner,
+       and the sign-off slack check met in both modes at every corner
+   * - E3
+     - Lane 0's flag to the ring's hold register runs about 2.1 mm, 0.37 pF
+       against the 0.3 pF that a scan flop may drive, and testing all four
+       bins of a written word costs about 21 cells a lane, so 60 to 120
+       cells cannot hold.
+     - serious
+     - The published flags sit in the sequencer. The ECO buffers long new
+       nets, moves new loads off full nets, gives the new loads of a net
+       over its slew limit their own buffer, and delays scan inputs that
+       miss hold, all on changed nets only. The ``cells_added`` goal is
+       set from the ECO's own count.
+     - ECO run ``sat2``: the sign-off electrical and slack checks, and the
+       frozen check's figures (cells added, moved, nets rerouted)
+   * - E4
+     - A configuration of another name that includes the release's locked
+       limits passes the lock check, but nothing makes it include them.
+     - serious
+     - The limits are locked again under the ECO's name, and
+       ``signoff/chehalis_gzc_saturation.toml`` includes them.
+     - the sign-off ``lock`` check of ``chehalis_gzc_saturation``
+
 Status
 ------
 

@@ -19,6 +19,57 @@ sign-off figure equal, gave ``SIGNOFF PASS``, and passed the release bars
 same commit. What the ports do is specified in
 the interface specification, which this guide does not repeat.
 
+Release 1.1
+-----------
+
+Release 1.1 reports per lane, in status bits 54:51 (``saturated_lanes``),
+whether a histogram bin clipped at 65535 in the frame that ``frames``
+counted last (interface specification, section Bin saturation). It is an
+ECO on release 1.0's routed layout, so the outline, the pins, their order
+and the placement of every released cell are unchanged, and the sign-off
+command's frozen check holds the layout to that. The rest of this guide
+gives release 1.0's figures. For release 1.1, note the following, from run
+``sat2`` (``runs/saturation.rst``), the ECO on release 1.0's layout signed
+off with ``signoff/chehalis_gzc_saturation.toml``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Status word
+     - bits 63:51 read as zero
+     - bits 54:51 are ``saturated_lanes``, bits 63:55 read as zero
+   * - Cells placed
+     - 62,777
+     - 62,918 (141 added by the ECO, none moved or removed)
+   * - Cell area
+     - 1.2786 mm2
+     - 1.2814 mm2
+   * - Power at the workload, typical corner (estimate)
+     - 66.66 mW
+     - 66.84 mW
+   * - Setup slack, slow / typical / fast
+     - +0.207 / +1.851 / +2.437 ns
+     - +0.207 / +1.849 / +2.436 ns
+   * - Hold slack, slow / typical / fast
+     - +0.032 / +0.069 / +0.031 ns
+     - +0.054 / +0.072 / +0.031 ns
+   * - Static IR drop, worst rail
+     - 0.193% (2.31 mV)
+     - 0.193% (2.32 mV)
+   * - Scan chains 0 to 7
+     - 1,481 to 1,482 flops on ``clk``, 172 on ``ring_clk``
+     - 1,481 to 1,487 on ``clk``, 176 on ``ring_clk``
+
+The release 1.0 figures are those of run ``release5``, the rebuild of
+release 1.0's layout by the scripts that release 1.1 builds on. A
+register ring that reads the status should take bits 54:51 as the new
+field. A host that ignores them sees no other change. The hand-off views of
+the ECO layout are written by ``make saturation-views`` into
+``build/views_saturation``, with the same names as release 1.0's.
+
 Pins
 ----
 

@@ -379,6 +379,26 @@ the kit's deck is in the run record.
      - -
      - -
      - ``98eef1f`` with clock gates cloned over 500 um, ECO of ``284d4d4``
+   * - ``sat1``
+     - release 1.1 ECO, sign-off without decks and bench
+     - +0.208
+     - 0
+     - -0.071
+     - 0
+     - 131 nets open
+     - 1.281
+     - -
+     - ECO on run ``release5``'s layout, first pass
+   * - ``sat2``
+     - release 1.1 ECO, sign-off
+     - +0.207
+     - 0
+     - +0.031
+     - 0
+     - 0 router markers, kit deck clean with extra rules
+     - 1.281
+     - -
+     - ECO of ``6c04d09`` on run ``release5``'s layout
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Earlier versions of this table gave the flow's design area from the clock
@@ -402,7 +422,10 @@ tree on, timing is at both corners with propagated clocks; the figures of
 run ``release`` are the sign-off command's, with extracted parasitics.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record``
-check compares. Its rows are the 17 main figures of run ``eco3``'s layout,
+check compares. The rows of ``chehalis_gzc_saturation`` are those of run
+``sat2``, written by a full run of ``signoff run
+signoff/chehalis_gzc_saturation.toml --record`` on it. The rows of
+``chehalis_gzc-eco`` are the 17 main figures of run ``eco3``'s layout,
 written by ``signoff run signoff/chehalis_gzc.toml -D variant=eco --only
 bench,coverage,mutants,size,crossings,placement,routing,power,ir,parasitics,slack,clocks,constrained,exceptions,goals,record
 --record``, which are every check that makes one of those figures.
@@ -445,3 +468,7 @@ Records:
   ``xcts_try3``, and ``xclone``, routed).
 - ``release4.rst``: ``make signoff`` on a clean clone of release 1.0, which
   rebuilt run ``eco3``'s layout and passed.
+- ``saturation.rst``: the release 1.1 ECO (runs ``sat1`` and ``sat2``), its
+  steps, frozen figures, new clock sinks and figures against release 1.0.
+- ``area_by_kind.rst``: release 1.0's standard-cell area at placement and
+  sign-off, split by kind of cell.

@@ -1,0 +1,243 @@
+Runs sat1 and sat2: the saturation ECO on release 1.0
+=====================================================
+
+Release 1.1 adds the ``saturated_lanes`` status field as an ECO on release
+1.0's routed database (``doc/plan.rst``, section Release 1.1). Both runs
+start from the ECO layout of run ``release5``, which is release 1.0's layout
+rebuilt by ``make signoff`` at ``284d4d4`` (``runs/release4.rst``, section
+Run release5), and both use the patched synthesis of ``make saturation-synth``
+(58,341 cells against the release's 58,326, with 16 more registers). The
+steps were run one at a time with ``make saturation-<step>
+SAT_SOURCE=build/release/build/flow/eco/results FLOW_CORES=8``, and the
+sign-off command with ``-D release=build/release/build/flow/eco/results``.
+
+Run sat1
+--------
+
+The first layout was judged with ``--only logic,layout,timing,goals``. The
+equivalence, ``rtl``, frozen, crossing and placement checks passed, and four
+checks failed:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+         131 of 62095 loaded nets have no or partial parasitics (unrouted or open?): sat_clock_net_7, ...
+   FAIL  routing      5 of 6 items passed
+         opens: 131 of 62095 signal nets open: sat_net_91229 (sat_91230/A2 on Metal1 ... does not reach sat_91229/Y), ...
+   FAIL  electrical   11 of 19 items passed
+         slew/func/slow_1p08V_125C: 1 pins over; worst u_lane0.u_bank.u_sram_hi.u_macro/A_DIN[14] 0.6008 ns (at most 0.5952)
+         fanout/func/slow_1p08V_125C: 3 pins over; worst place29982/X 11 (at most 8), place29983/X 9 (at most 8)
+   FAIL  slack        33 of 39 items passed
+         hold/func/fast_1p32V_m40C: -0.070779 ns (at least 0), u_lane1.u_desc_gen.stage2_raw[12]$_DFFE_PP_/Q
+         to u_lane1.u_bank_ctrl.bin_saturated$_DFFE_PN0P_/SCD; 8 of 21643 endpoints miss, by 0.2276 ns in all
+
+Causes and fixes:
+
+- The 131 open nets were the nets that the new cells drive. They were made
+  in earlier sessions and had no wire and no guide, and the global router
+  routes again only nets that it knows and sees change. The routing step
+  now builds each never-routed net again, under its own name, after the
+  router starts tracking changes.
+- The ring's four AND-OR cells were tied to the ``ring_load`` buffer that
+  drove their released neighbours, which already carried 8 loads. The
+  repair step now moves a new load off a full released net to the nearest
+  copy of the same signal with room, and where every copy is full, a new
+  buffer takes the nearest released load and the new pin in that load's
+  place (once, for ``frame_release``).
+- The scan path from a gated lane register into a new flop missed hold by
+  0.07 ns, because the gated branch arrives 0.25 ns before the new flop's
+  leaf. Placement estimates read that path 0.13 ns better than the
+  extraction, so the fix is made after routing: a step extracts the routed
+  ECO at both corners, and each register input on a changed net that misses
+  a 0.03 ns hold margin gets a delay cell.
+- The write data bit that also feeds a compare gate slowed at its SRAM
+  input. The same step gives the new loads of a net over its slew or
+  capacitance limit a buffer beside the driver.
+- The flow's own constraints showed a path from ``scan_en`` to a new ring
+  register 1.7 ns over the crossing's maximum delay, because its scan enable
+  came from a far branch of the tree. New flops now take the scan enable
+  from nets that feed registers of their own clock.
+
+Run sat2
+--------
+
+Run ``sat2`` is the ECO with those fixes, from the ``clock`` step on. The
+full sign-off run on it, ``signoff run signoff/chehalis_gzc_saturation.toml
+-j 8 -D release=build/release/build/flow/eco/results``, took 53 min:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 272 s
+   PASS  equiv        6 of 6 items passed, 467 s
+   PASS  lvs          10 of 10 items passed, 714 s
+   PASS  rtl          7 of 7 items passed, 1778 s
+   PASS  gatesim      24 of 24 items passed, 2154 s
+   PASS  mutants      2 of 2 items passed, 2262 s
+   PASS  drc          3 of 3 items passed, 3051 s
+   PASS  faults       3 of 3 items passed, 114 s
+   ERROR record       0 of 1 items passed, 0 s
+         run: runs/signoff.csv has no row for chehalis_gzc_saturation: run once with --record, and commit it
+   SIGNOFF FAIL chehalis_gzc_saturation (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
+
+Every check but ``record`` passed, and the run with ``--record`` that
+followed wrote the configuration's rows into ``runs/signoff.csv``.
+
+The ECO
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``add``
+     - 16 registers, 98 cone cells, 4 AND-OR cells on the ring's shift stages 51 to 54
+   * - ``place``
+     - every new cell in free sites, no released cell moved (the step stops if one does)
+   * - ``scan``
+     - chains 3 to 7 gain 1, 6, 3, 2 and 4 flops
+   * - ``clock``
+     - 12 clock buffers: eight leaf twins, and for the ring's hold and
+       mirror trees, whose leaves' inputs carried 8 loads, a twin of each
+       tree's root buffer above them. Two scan enable twins, and every
+       other reset and scan enable pin on a nearby net with room
+   * - ``repair``
+     - 4 ring loads moved to another ``ring_load`` copy, one ``frame_release`` split, one long net buffered
+   * - ``route``
+     - 446 nets routed again, 0 markers, one antenna round (2 diodes)
+   * - ``fix``
+     - 1 net's new loads behind a buffer, 4 delay cells on the new flops' scan inputs, 10 nets routed again
+
+The ECO's own count (``7_8_cells_added.txt``) is 141 cells: 16 scan flops,
+102 logic cells, 12 ``sg13g2_buf_16`` clock buffers, 4 ``sg13g2_buf_2``, one
+``sg13g2_buf_4``, 4 delay cells and 2 antenna diodes. The frozen check's
+figures:
+
+.. code-block:: text
+
+   cells_added 139   cells_moved 0   cells_removed 0   cells_resized 0   nets_rerouted 907
+
+The frozen check counts 139 cells, two fewer than the ECO, which counts the
+antenna diodes. It counts 907 nets rerouted, where the ECO routed 451
+itself, because the detailed router also reroutes neighbours of the nets it
+routes.
+
+New clock sinks
+---------------
+
+Arrival of each new register's clock against the mean of the released
+registers on the same clock, with the sign-off command's extraction, each
+corner in a session of its own (``make saturation-clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Slow (ns)
+     - Offset, slow
+     - Fast (ns)
+     - Offset, fast
+   * - ``bin_saturated``, lanes 0 to 3
+     - ``clk``
+     - 3.045 to 3.058
+     - +0.122 to +0.136
+     - 1.368 to 1.376
+     - +0.048 to +0.056
+   * - ``saturated_lanes[0:3]``
+     - ``clk``
+     - 3.165 to 3.166
+     - +0.243
+     - 1.430 to 1.433
+     - +0.110 to +0.113
+   * - ``status_hold[51:54]``
+     - ``clk``
+     - 2.967 to 2.973
+     - +0.044 to +0.050
+     - 1.365 to 1.366
+     - +0.045 to +0.046
+   * - ``status_mirror[51:54]``
+     - ``ring_clk``
+     - 1.213 to 1.220
+     - +0.116 to +0.123
+     - 0.561 to 0.566
+     - +0.048 to +0.053
+
+The means are 2.922 ns (slow) and 1.320 ns (fast) over the 10,369 released
+registers on ``clk``, and 1.097 ns and 0.513 ns over the 172 on
+``ring_clk``. Every new sink lies within the released registers' spread
+(the sign-off command's skew figure is 0.66 ns), and none is on an SRAM tap.
+
+Figures against release 1.0
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off command)
+     - Release 1.0 (run ``release5``)
+     - ECO (run ``sat2``)
+   * - Setup, slow / typical / fast (ns)
+     - +0.2065 / +1.8505 / +2.4374
+     - +0.2071 / +1.8489 / +2.4362
+   * - Hold, slow / typical / fast (ns)
+     - +0.0317 / +0.0694 / +0.0309
+     - +0.0540 / +0.0718 / +0.0305
+   * - Shift mode setup, slow (ns)
+     - +2.949
+     - +2.945
+   * - Clock slew, typical (ps)
+     - 102.57
+     - 102.58
+   * - Static IR drop, worst rail
+     - 0.193% (2.31 mV)
+     - 0.193% (2.32 mV)
+   * - Power, typical (mW)
+     - 66.66
+     - 66.84
+   * - Cell area (mm2)
+     - 1.2786
+     - 1.2814
+   * - Placed cells
+     - 62,777
+     - 62,918
+   * - Wire length (mm)
+     - 4,064
+     - 4,093
+
+The worst hold slack at the slow corner moved from +0.032 to +0.054 ns.
+The ECO changes no released path on purpose, so the likely cause is a
+neighbour that the router rerouted, but the path was not traced. The field
+costs 0.17 mW at the workload, 0.12 mW of it in the clock network (26.12
+against 26.25 mW).
+
+Own checks on the ECO layout
+----------------------------
+
+All were run on the layout of run ``sat2``:
+
+- ``make saturation-scan-shift``: every chain shifts with the ECO's lengths
+  (1,481, 1,481, 1,481, 1,483, 1,487, 1,484, 1,484 and 176), which add up to
+  the 10,557 scan flops that the clock network gives. On the bad copy with a
+  skipped stage (``make saturation-scan-shift-bad``) it fails on chain 3 and
+  on the total length.
+- ``make saturation-floorplan-check``: pins, pin sides, keep-out, macros,
+  routing layers and the eight chains pass. The placement's utilization
+  target is not judged on a routed database.
+- ``make saturation-xcheck`` on the patched synthesis passes, and fails with
+  the resets left unknown and with one control flop's reset removed.
+
+Area by kind
+------------
+
+The split of release 1.0's area growth from placement to sign-off is in
+``runs/area_by_kind.rst``: of the 0.211 mm2 that the cells grow, the clock
+tree takes 0.154 mm2 and hold repair 0.049 mm2. That is where a later power
+and area recovery would start. The ECO adds 0.0028 mm2.
+
+What was not run
+----------------
+
+The hand-off views and their read-backs and the grid current check were run
+on this layout after the record run (below). ``scripts/cell_kinds.py`` does
+not know the ECO's cell names and stops on the ECO layout.

@@ -5,27 +5,92 @@ receiver. It builds per-pixel TDC histograms for a 128-macropixel SPAD line
 sensor, narrows the gates over up to two zoom passes per frame, and sends one
 range result per pixel on an AXI4-Stream port. It is closed flat on IHP
 SG13G2 at 136 MHz with ten `RM_IHPSG13_1P_256x32_c2_bm_bist` SRAMs, which
-replace the five withdrawn 256x64 macros of the original plan.
+replace the five withdrawn 256x64 macros of the original plan. Release 1.1
+adds a per-lane flag in the status word that tells the host which lanes'
+histograms clipped in the last frame, made as an ECO on release 1.0's
+routed layout.
 
-![Routed layout of run release4](runs/eco3_routed.png)
+![Routed layout of run sat2](runs/sat2_routed.png)
 
-The picture is the routed GDS of run `release4`, the signed-off layout, which
-is byte for byte the picture of run `eco3` (Metal2
+The picture is the routed GDS of run `sat2`, the release 1.1 ECO (Metal2
 red, Metal3 green, Metal4 blue, Metal5 orange, the grid's top metals grey):
-the ten SRAMs in rows along the north and south edges and in the middle of the west half,
-and the keep-out at the north-east corner, crossed only by the grid. The
-units' picture of the same layout is `runs/eco3_units.png`.
+the ten SRAMs in rows along the north and south edges and in the middle of
+the west half, and the keep-out at the north-east corner, crossed only by
+the grid. Release 1.0's layout (`runs/eco3_routed.png`) differs from it
+only in the ECO's 141 cells and their wires. The units' picture of release
+1.0 is `runs/eco3_units.png`.
 
 ## Status
 
-The design is signed off. Run `release4`, `make signoff FLOW_CORES=8` on a
-clean clone of commit `98eef1f`, built the design from an empty build folder
-and gave `SIGNOFF PASS` (DRC with the kit's extra rules included), and
-`signoff run signoff/chehalis_gzc.toml -D variant=eco --release` on its
-database at the same commit passed all 31 checks (`frozen`, `rebuilt` and
-`levels` have nothing to judge). It rebuilt the layout of run `eco3`, on
-which the figures below were first recorded, with every figure equal. The
-run record is `runs/release4.rst`, and `signoff/pending` is empty.
+Release 1.0 is signed off (section Release 1.0 below). Release 1.1 adds the
+`saturated_lanes` status field as an ECO on release 1.0's routed database,
+with release 1.0's RTL, testbench and scripts left as released. Its layout,
+run `sat2` (`runs/saturation.rst`), passed every check of the sign-off
+command under the configuration `signoff/chehalis_gzc_saturation.toml`,
+which includes the locked limits under the ECO's name and a frozen table
+that keeps release 1.0's ports, pins, pin order, outline and placement.
+Release 1.1 is not declared yet: the clean `make signoff` that rebuilds
+release 1.0 and the ECO on it and signs off both (run `release6`, on commit
+`8b7a933`) had not ended when this was written, and the release bars have
+not been run on the ECO.
+
+Targets on the release 1.1 ECO layout (run `sat2`, built by the ECO scripts
+of commit `6c04d09`, judged at `4d03d28`):
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench (patched), run `sat2` |
+| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench (patched), run `sat2` |
+| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench (patched), run `sat2` |
+| Core clock, slow corner with OCV | 136 MHz | WNS +0.207 ns, no failing endpoint; +1.849 ns typical, +2.436 ns fast | sign-off, run `sat2` |
+| Hold, every corner, both modes | met | +0.054 ns slow, +0.072 ns typical, +0.031 ns fast | sign-off, run `sat2` |
+| Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 102.6 ps (150 allowed) | sign-off, run `sat2` |
+| Static IR drop per rail | at most 3% | 0.19% (2.32 mV) | sign-off, run `sat2` |
+| DRC and LVS | clean | clean, with the kit's main and extra rules; density not checked | sign-off, run `sat2` |
+| Outline | die at most 2,789,300 um2, aspect 1.2 to 1.3 | 2,789,226 um2, 1.245 (unchanged) | sign-off goals, run `sat2` |
+| ECO: cells added, moved, nets rerouted | 141, 0, at most 1,000 (the ECO's own goals) | 139 counted by the frozen check (the ECO's 141 less 2 antenna diodes), 0, 907 | sign-off goals, run `sat2` |
+| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,341 synthesized (patched RTL), 62,918 routed | run `sat2` |
+
+Power at the workload is 66.8 mW at the typical corner (run `sat2`), 0.17 mW
+above release 1.0, an estimate as for release 1.0. The project's own checks
+on the ECO layout (scan shift with the new chain lengths, floorplan, the
+four-state check on the patched netlist, each with its bad input) passed in
+run `sat2`; the grid current check and the hand-off views of the ECO layout
+are part of `make signoff` and ran in run `release6` only.
+
+## Release 1.0
+
+Release 1.0 is commit `98eef1f`. Run `release4` is `make signoff
+FLOW_CORES=8` on a clean clone of it, started with an empty build folder:
+
+| Step | Time | Result |
+| --- | --- | --- |
+| Synthesis to routed GDS (`flow-finish`) | 1 h 01 min | 0 router markers |
+| ECO stage (`flow-eco`) | 25 min | 3 buffers for clock slew and capacitance, 34 hold buffers, 69 nets rerouted, 0 markers, antennas clean |
+| `signoff run -D variant=eco` | 50 min | `SIGNOFF PASS`, DRC with the kit's extra rules in 2,977 s |
+| Own checks and views | 16 min | every check passed and every bad input failed |
+| `signoff run -D variant=eco --release` at `98eef1f` | 765 s | `SIGNOFF PASS`, 31 checks, `lock` and `record` included |
+
+The layout is the one that runs `release3` and `eco3` first built in two
+parts (`runs/release3.rst`), and every sign-off figure is equal to the one
+recorded from run `eco3`. The run record, with the own checks and the
+view read-backs, is `runs/release4.rst`, and the hand-off views are built
+by `make views` (below).
+
+Commits after the release change the tests, the documents and one step of
+the ECO script. Commit `284d4d4` makes the ECO insert its far clock sink
+buffers after the global router starts tracking changes and reroute changed
+clock nets too, which left two nets open on another layout (run record
+"Runs xcts_base and xcts_try1 to xcts_try3", section Run xclone). Run
+`release5`, `make signoff FLOW_CORES=8` on a clean clone of `284d4d4`,
+rerouted 73 nets in place of 69 on release 1.0's base database and gave
+`SIGNOFF PASS` (DRC with the extra rules included) with every own check
+passing, and the release bars passed at that commit on the ECO layout that `make
+flow-eco` builds there from the same base database. Its figures differ from release 1.0's in the fifth digit (setup
++0.20648 ns against +0.20654 ns), as `runs/release4.rst` records.
+
+
+Targets on release 1.0's layout (run `release4`):
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -77,37 +142,6 @@ Open items, none of which the sign-off command judges:
   every `CANDIDATES` setting (run record "Run c4").
 - A region per lane made placement worse and was rejected (run record
   "Runs xreg_base, xreg_lane_names and xreg_lane").
-
-## Release 1.0
-
-Release 1.0 is commit `98eef1f`. Run `release4` is `make signoff
-FLOW_CORES=8` on a clean clone of it, started with an empty build folder:
-
-| Step | Time | Result |
-| --- | --- | --- |
-| Synthesis to routed GDS (`flow-finish`) | 1 h 01 min | 0 router markers |
-| ECO stage (`flow-eco`) | 25 min | 3 buffers for clock slew and capacitance, 34 hold buffers, 69 nets rerouted, 0 markers, antennas clean |
-| `signoff run -D variant=eco` | 50 min | `SIGNOFF PASS`, DRC with the kit's extra rules in 2,977 s |
-| Own checks and views | 16 min | every check passed and every bad input failed |
-| `signoff run -D variant=eco --release` at `98eef1f` | 765 s | `SIGNOFF PASS`, 31 checks, `lock` and `record` included |
-
-The layout is the one that runs `release3` and `eco3` first built in two
-parts (`runs/release3.rst`), and every sign-off figure is equal to the one
-recorded from run `eco3`. The run record, with the own checks and the
-view read-backs, is `runs/release4.rst`, and the hand-off views are built
-by `make views` (below).
-
-Commits after the release change the tests, the documents and one step of
-the ECO script. Commit `284d4d4` makes the ECO insert its far clock sink
-buffers after the global router starts tracking changes and reroute changed
-clock nets too, which left two nets open on another layout (run record
-"Runs xcts_base and xcts_try1 to xcts_try3", section Run xclone). Run
-`release5`, `make signoff FLOW_CORES=8` on a clean clone of `284d4d4`,
-rerouted 73 nets in place of 69 on release 1.0's base database and gave
-`SIGNOFF PASS` (DRC with the extra rules included) with every own check
-passing, and the release bars passed at that commit on the ECO layout that `make
-flow-eco` builds there from the same base database. Its figures differ from release 1.0's in the fifth digit (setup
-+0.20648 ns against +0.20654 ns), as `runs/release4.rst` records.
 
 ## RTL freeze
 
@@ -177,7 +211,16 @@ check (and its bad input), the scan shift simulation
 on the routed netlist (and its bad input), the four-state reset check, the
 floorplan check and the withdrawn-shape check, writes the hand-off views and
 reads each back (`make views-readback`, and `views-readback-bad` on bad
-copies).
+copies). Beside those release 1.0 checks it builds release 1.1: it applies
+the patches under `eco/` to a copy of the sources in `build/saturation/src`,
+synthesizes the patched RTL, runs the saturation ECO on the ECO stage's
+database (`make saturation-eco`, below), and runs `signoff run
+signoff/chehalis_gzc_saturation.toml` on the result with the same own
+checks (`make saturation-signoff-checks`: the new sinks' clock arrivals,
+grid current, scan shift with the ECO's chain lengths, the four-state check
+on the patched netlist, the floorplan check on the routed layout, the
+withdrawn-shape check, and the views in `build/views_saturation` with their
+read-backs). The two sign-off runs go side by side.
 `make views` writes the views of a routed run to `build/views`: GDS, LEF,
 Liberty and SPEF for the slow, fast and typical corners, the netlist with
 and without supply pins, and the SDC of the func and shift modes.
@@ -190,7 +233,20 @@ routed design with the sign-off extraction, buffers register clock pins far
 from their leaf driver and nets over their capacitance limit, repairs setup
 by sizing and pin swaps and hold by buffers, splits buffers over the fanout
 limit, reroutes the changed nets and repairs their antennas. It is a run of
-its own (`build/flow/eco`), and the signed-off layout is its result.
+its own (`build/flow/eco`), and the signed-off layout of release 1.0 is its
+result.
+
+The saturation ECO (`make saturation-eco`, scripts `flow/saturation_*.tcl`,
+run `build/flow/saturation`) starts from that database and saves one per
+step: `add` (new registers and their cones from the patched synthesis),
+`place` (free sites only, released cells locked), `scan`, `clock` (twins of
+nearby leaf buffers, never an SRAM tap), `repair` (changed nets only),
+`route` (the new cells' nets), `extract` and `fix` (slew and hold on the
+changed nets with the extraction, and the fix's nets routed), then the
+report and the GDS. Each step reads the database of the one before, so
+`make saturation-<step>` and the steps after it redo a changed step. The
+plan is in `doc/plan.rst` (section Release 1.1) and the run record in
+`runs/saturation.rst`.
 
 ## Layout of the repository
 
@@ -199,6 +255,7 @@ its own (`build/flow/eco`), and the signed-off layout is its result.
 | `doc/` | interface, plan, design review |
 | `rtl/` | the design, one module per file |
 | `tb/` | the self-checking top-level testbench |
+| `eco/` | release 1.1: RTL, testbench and model patches, their design file, the cone extraction and the ECO's make targets |
 | `model/` | reference model and vector generator |
 | `tests/` | vectors, benches and bad inputs for the project's own checks |
 | `flow/` | constraints by mode, ORFS settings, Tcl hooks, ECO and hand-off scripts |
