@@ -16,3 +16,20 @@ chehalis_gzc-eco,setup_slack_ns,0.206543
 chehalis_gzc-eco,synth_cells,58326
 chehalis_gzc-eco,timed_endpoints,49498
 chehalis_gzc-eco,wire_length_um,4.06417e+06
+chehalis_gzc_saturation,bench_hits_per_kcycle,2000
+chehalis_gzc_saturation,bench_turnaround_first_cycles,18
+chehalis_gzc_saturation,bench_turnaround_last_cycles,266
+chehalis_gzc_saturation,cell_area_um2,1.28142e+06
+chehalis_gzc_saturation,core_area_um2,2.71725e+06
+chehalis_gzc_saturation,die_area_um2,2.78923e+06
+chehalis_gzc_saturation,die_aspect,1.24483
+chehalis_gzc_saturation,excepted_endpoints,6100
+chehalis_gzc_saturation,exceptions,10
+chehalis_gzc_saturation,hold_slack_ns,0.030538
+chehalis_gzc_saturation,max_delays_ns,7.352
+chehalis_gzc_saturation,period_ns,7.352
+chehalis_gzc_saturation,power_mw,66.8354
+chehalis_gzc_saturation,setup_slack_ns,0.207055
+chehalis_gzc_saturation,synth_cells,58341
+chehalis_gzc_saturation,timed_endpoints,49586
+chehalis_gzc_saturation,wire_length_um,4.09329e+06
