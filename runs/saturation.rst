@@ -79,8 +79,29 @@ full sign-off run on it, ``signoff run signoff/chehalis_gzc_saturation.toml
          run: runs/signoff.csv has no row for chehalis_gzc_saturation: run once with --record, and commit it
    SIGNOFF FAIL chehalis_gzc_saturation (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
 
-Every check but ``record`` passed, and the run with ``--record`` that
-followed wrote the configuration's rows into ``runs/signoff.csv``.
+Every check but ``record`` passed. The same full run with ``--record``
+followed on the same layout (53 min), passed the same 31 checks, and wrote
+the configuration's 17 main figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS chehalis_gzc_saturation: 31 passed; not applicable: rebuilt, levels, record
+
+The release bars then passed on the same layout at ``674ab19``, the commit
+that holds those rows, from the working checkout beside the locked files
+(43 min, ``-j 6``):
+
+.. code-block:: text
+
+   signoff run signoff/chehalis_gzc_saturation.toml -j 6 -D release=build/release5/build/flow/eco/results --release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1065 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS chehalis_gzc_saturation: 32 passed; not applicable: rebuilt, levels
+
+At a release the DRC leaves the kit's extra rules out above 10,000 cells.
+The plain runs above included them.
 
 The ECO
 -------
@@ -226,6 +247,17 @@ All were run on the layout of run ``sat2``:
   target is not judged on a routed database.
 - ``make saturation-xcheck`` on the patched synthesis passes, and fails with
   the resets left unknown and with one control flop's reset removed.
+- ``make saturation-current-check`` on the sign-off run's IR results: every
+  segment and via within the kit's DC limits, 45.4% of the limit at worst
+  (Metal1 off any wire, judged at the minimum width), as in release 1.0. It
+  fails on the overloaded copy (``make saturation-current-check-bad``, 11
+  failures).
+- The hand-off views of the layout (``make views`` with the ECO's database,
+  into ``build/views_saturation``) and their read-backs pass: GDS and LEF
+  agree, the Liberty models match flat timing within 0.0003 ns, and the
+  views' timing matches the sign-off slack in every mode and corner. Each
+  read-back fails on its bad copy (missing label, wrong SIZE, moved arc,
+  halved capacitance).
 
 Area by kind
 ------------
@@ -238,6 +270,10 @@ and area recovery would start. The ECO adds 0.0028 mm2.
 What was not run
 ----------------
 
-The hand-off views and their read-backs and the grid current check were run
-on this layout after the record run (below). ``scripts/cell_kinds.py`` does
-not know the ECO's cell names and stops on the ECO layout.
+``scripts/cell_kinds.py`` does not know the ECO's cell names and stops on
+the ECO layout, so the ECO's cells are counted by master above and not by
+kind. The withdrawn-shape check was run over the whole build folder, where
+it also found the bad-input netlist inside the copies that earlier ``make
+signoff`` runs cloned under ``build/``, which a clean checkout does not
+have. The ECO of these runs started from run ``release5``'s database in
+place of the one that ``make signoff`` builds in the same checkout.

@@ -24,15 +24,22 @@ only in the ECO's 141 cells and their wires. The units' picture of release
 
 Release 1.0 is signed off (section Release 1.0 below). Release 1.1 adds the
 `saturated_lanes` status field as an ECO on release 1.0's routed database,
-with release 1.0's RTL, testbench and scripts left as released. Its layout,
-run `sat2` (`runs/saturation.rst`), passed every check of the sign-off
-command under the configuration `signoff/chehalis_gzc_saturation.toml`,
-which includes the locked limits under the ECO's name and a frozen table
-that keeps release 1.0's ports, pins, pin order, outline and placement.
-Release 1.1 is not declared yet: the clean `make signoff` that rebuilds
-release 1.0 and the ECO on it and signs off both (run `release6`, on commit
-`8b7a933`) had not ended when this was written, and the release bars have
-not been run on the ECO.
+with release 1.0's RTL, testbench and flow scripts left as released. Its
+layout, run `sat2` (`runs/saturation.rst`), gave `SIGNOFF PASS` (31 checks,
+DRC with the kit's extra rules) under the configuration
+`signoff/chehalis_gzc_saturation.toml`, which includes the locked limits
+under the ECO's name and a frozen table that keeps release 1.0's ports,
+pins, pin order, outline and placement.
+
+Release 1.1 is not declared yet. The clean `make signoff` that rebuilds
+release 1.0 and the ECO on it and signs off both was started on commit
+`8b7a933` (run `release6`), before the ECO's rows were recorded in
+`runs/signoff.csv` at `674ab19`, so its ECO sign-off cannot pass the
+`record` check. The release bars (`signoff run
+signoff/chehalis_gzc_saturation.toml --release`) passed on run `sat2`'s
+layout at `674ab19` (32 checks, `lock` and `record` included). A clean run
+on a commit that has the rows, and the release bars on its ECO database,
+are what remains before release 1.1 is declared.
 
 Targets on the release 1.1 ECO layout (run `sat2`, built by the ECO scripts
 of commit `6c04d09`, judged at `4d03d28`):
@@ -53,10 +60,10 @@ of commit `6c04d09`, judged at `4d03d28`):
 
 Power at the workload is 66.8 mW at the typical corner (run `sat2`), 0.17 mW
 above release 1.0, an estimate as for release 1.0. The project's own checks
-on the ECO layout (scan shift with the new chain lengths, floorplan, the
-four-state check on the patched netlist, each with its bad input) passed in
-run `sat2`; the grid current check and the hand-off views of the ECO layout
-are part of `make signoff` and ran in run `release6` only.
+on the ECO layout passed in run `sat2`, and each failed on its bad input:
+scan shift with the new chain lengths, floorplan, the four-state check on
+the patched netlist, grid current (45.4% of the kit's limit at worst, as in
+release 1.0), and the hand-off views with their read-backs.
 
 ## Release 1.0
 
