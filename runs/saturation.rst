@@ -90,7 +90,8 @@ the configuration's 17 main figures into ``runs/signoff.csv``:
 
 The release bars then passed on the same layout at ``674ab19``, the commit
 that holds those rows, from the working checkout beside the locked files
-(43 min, ``-j 6``):
+(43 min, ``-j 6``). The checkout also held uncommitted edits to documents
+and to the ``test`` target, which the sign-off command does not read:
 
 .. code-block:: text
 
