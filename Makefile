@@ -13,7 +13,33 @@ include eco/eco.mk
 .PHONY: test bench early xcheck xcheck-bad model-test vectors vectors-check macro-check macro-check-bad
 
 # Run the checks that CI runs
-test: model-test vectors-check macro-check-bad bench formal formal-bad flow early scan-shift-place scan-shift-bad xcheck xcheck-bad macro-check
+# Two groups run side by side on eight cores, each pinned to cores of its
+# own. The sign-off command starts one job per core it is allowed (six for
+# saturation-bench), and a run slowed by sharing its core can pass for a
+# hang, so the benches get six cores to themselves. The flow group runs on
+# the other two, as FLOW_CORES jobs at a time. The flow's makefile is not
+# safe under -j, so the placement runs in a make of its own while the short
+# checks and proofs run one at a time beside it. The checks on the placed
+# design follow, longest first, then xcheck-bad, since it shares build/xcheck
+# with xcheck.
+# macro-check reads the whole build, so it runs last.
+test: FLOW_CORES = 2
+test: TEST_FLOW_CPUS = 0-1
+test: TEST_BENCH_CPUS = 2-7
+test: TEST_BENCHES = bench saturation-bench
+test:
+	status=0; \
+	taskset --cpu-list $(TEST_BENCH_CPUS) $(MAKE) --no-print-directory -j 1 $(TEST_BENCHES) & benches=$$!; \
+	taskset --cpu-list $(TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 \
+		model-test vectors-check macro-check-bad formal formal-bad & checks=$$!; \
+	taskset --cpu-list $(TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 FLOW_CORES=$(FLOW_CORES) flow-place && \
+	taskset --cpu-list $(TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j $(FLOW_CORES) -Oline -o flow-place -o flow-synth \
+		scan-shift-place scan-shift-bad early flow xcheck && \
+	taskset --cpu-list $(TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 -o flow-synth xcheck-bad || status=1; \
+	wait $$checks || status=1; \
+	wait $$benches || status=1; \
+	exit $$status
+	$(MAKE) --no-print-directory macro-check
 	@echo "make test: every check passed"
 
 # Build and run the testbench through the sign-off command

@@ -116,6 +116,12 @@ cell-area:
 	openroad -no_init -no_splash -threads 4 -exit -python scripts/cell_area.py \
 		$(wildcard $(addprefix $(FLOW_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb 6_final.odb))
 
+# Split cells and area by kind, placed against signed off
+.PHONY: cell-kinds
+cell-kinds:
+	openroad -no_init -no_splash -threads 4 -exit -python scripts/cell_kinds.py \
+		$(wildcard $(FLOW_RESULTS)/3_place.odb $(FINAL_RESULTS)/6_final.odb)
+
 # Run the flow that CI runs
 flow: flow-check flow-check-bad
 

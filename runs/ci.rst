@@ -80,3 +80,149 @@ controller's forwarding flag into the finder's pair sums:
 Because run ``t3`` judged those changes on a netlist with the misread bin
 select, and the corrected RTL without them placed at -0.32 ns, the changes
 were backed out in ``5db6376``.
+
+Run time of make test
+---------------------
+
+The specification aims CI at 20 minutes. Run one after the other, the steps
+of ``make test`` and the release 1.1 bench (``saturation-bench``) took 1,968
+s on eight cores. ``make test`` now runs them in two groups side by side,
+each pinned with ``taskset`` to cores of its own, eight cores in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cores
+     - Steps
+   * - Benches
+     - 2 to 7
+     - ``bench``, then ``saturation-bench`` (its two sign-off runs)
+   * - Flow
+     - 0 and 1, ``FLOW_CORES`` = 2
+     - ``flow-place`` in a make of its own, with ``model-test``,
+       ``vectors-check``, ``macro-check-bad``, ``formal`` and
+       ``formal-bad`` one at a time beside it. Then ``scan-shift-place``,
+       ``scan-shift-bad``, ``early``, ``flow`` and ``xcheck``, two at a
+       time, then ``xcheck-bad``.
+   * - Last
+     - any
+     - ``macro-check``
+
+The layout follows from four facts:
+
+* The sign-off command starts one job per core it may use, and
+  ``saturation-bench`` asks for six. A bench run that shares its core runs
+  slower, and the mutant check counts a run that hangs as caught, so the
+  benches keep six cores to themselves.
+* The flow's makefile is not safe under ``-j``. The first try ran
+  ``flow-place`` inside a ``make -j 4`` and stopped with
+  ``No rule to make target 'build/flow/base/results/2_1_floorplan.sdc'``.
+  Synthesis and placement therefore run in one make with ``-j 1``, and the
+  later makes skip ``flow-synth`` and ``flow-place`` (``-o``), so the flow
+  runs once and nothing else writes ``build/flow/base`` meanwhile.
+* ``xcheck`` and ``xcheck-bad`` both write ``build/xcheck``, so they run one
+  after the other.
+* ``macro-check`` reads all of ``build``, so it waits for every other step.
+
+No step of the old target ran twice. Its second ``flow-synth`` (for
+``xcheck``) found synthesis up to date and took 1 s. Under ``-j`` it would
+have synthesized a second time beside the placement, which the new layout
+avoids.
+
+Timings
+~~~~~~~
+
+Both runs were made on fresh clones with an empty ``HOME``, while other work
+kept the machine's load average near 15. The serial run is ``taskset
+--cpu-list 0-7 make test saturation-bench`` with the old ``test`` target at
+``8b7a933`` (mean load 14.7). The side-by-side run is ``bash .ci/run`` at
+``6c04d09`` with the new target (mean load 15.5). The two commits run the
+same checks. Times are in seconds, and the side-by-side column gives start
+and end from the start of ``make test``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Serial
+     - Side by side
+   * - ``model-test``, ``vectors-check``, ``macro-check-bad``
+     - 3
+     - 0 to 3
+   * - ``formal``
+     - 28
+     - 3 to 38
+   * - ``formal-bad``
+     - 66
+     - 38 to 133
+   * - ``bench``
+     - 246
+     - 0 to 272
+   * - ``saturation-bench``
+     - 626
+     - 272 to 949
+   * - ``flow-place``, synthesis to placement
+     - 609
+     - 0 to 614
+   * - ``flow-place``, placement checks
+     - 38
+     - 614 to 657
+   * - ``scan-shift-place``
+     - 135
+     - 657 to 840
+   * - ``scan-shift-bad``
+     - 148
+     - 657 to 840
+   * - ``flow-check``, ``flow-check-bad``
+     - 7
+     - 840 to 850
+   * - ``early``
+     - 35
+     - 840 to 945
+   * - ``xcheck``
+     - 8
+     - 850 to 866
+   * - ``xcheck-bad``
+     - 17
+     - 945 to 965
+   * - ``macro-check``
+     - 1
+     - 965 to 966
+   * - Total
+     - 1,968
+     - 966
+
+The two groups end within 20 s of each other. Synthesis to placement took
+614 s on two threads against 609 s on eight. Global placement was even
+faster on two (233 s, 278 s of CPU time) than on eight (262 s, 696 s of CPU
+time), because the extra threads mostly wait. The checks on the placed
+design take longer side by side, since they share two cores. An earlier
+layout with four cores for each group finished ``make test`` without
+``saturation-bench`` in 902 s at ``c14a189``, but the two sign-off runs of
+``saturation-bench`` would then have shared four cores between six jobs.
+
+The final run, ``env -i HOME=$(mktemp -d) PATH=$PATH PDK_ROOT=$PDK_ROOT
+FLOW_HOME=$FLOW_HOME PYTHON_EXE=$PYTHON_EXE bash .ci/run`` on a fresh clone
+of ``933cfb0`` with the new target and ``.ci/run``, passed in 921 s while
+the machine's load average was near 20:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 288 s
+   PASS  mutants      2 of 2 items passed, 345 s
+   scan_shift: PASS, 8 chains and 10541 scan flops of .../build/flow/base/results/3_place.odb
+   check_floorplan: every check passed
+   PASS  mutants      2 of 2 items passed, 280 s
+   check_macros: PASS
+   make test: every check passed
+   ci: make test passed in 921 s
+
+What this leaves open
+~~~~~~~~~~~~~~~~~~~~~
+
+The placement now runs on two threads where CI ran eight before, so the
+database that ``early`` and the scan shift judge differs from an eight-thread
+placement. Every check passed on it. The times depend on the machine's other
+load, which no run controlled. The layout assumes that cores 0 to 7 exist,
+and ``taskset`` fails the run on a machine with fewer.

@@ -179,13 +179,18 @@ command. The `signoff` command is the project's sign-off, and only its
 make test
 ```
 
-This is the command that CI runs (`.ci/run`). It runs, in order:
+This is the command that CI runs (`.ci/run`). It runs:
 
 - the reference model's self-test and the check of the committed vectors
   against their generator (`model/`, `tests/cases/`),
 - the withdrawn-shape check on a bad netlist, which must fail,
 - `signoff run signoff/chehalis_gzc.toml --only
-  lock,design,bench,coverage,mutants`,
+  lock,design,bench,coverage,mutants` on the released RTL and bench,
+- the same for release 1.1 (`make saturation-bench`): the patches applied to
+  a copy, the patched model's self-test and its check of the committed
+  vectors, then `signoff run signoff/chehalis_gzc_saturation.toml --only
+  lock,design,bench,coverage,mutants`, and the mutants once more with
+  `--seed 1`, since the default draw has no mutant in the new logic,
 - the proofs that the three surviving mutants change no output
   (`make formal`, `tests/formal/README.rst`), and each proof once with a
   weakened property or a wrong mutant, which must fail,
@@ -200,8 +205,12 @@ This is the command that CI runs (`.ci/run`). It runs, in order:
   removed (`tests/cases/unreset_flop/`), both of which must fail,
 - the withdrawn-shape check over the sources and the whole build.
 
-A run took 1,347 s with an empty HOME on a fresh clone of `bfe3df8`. `build/` may be a link to a
-folder elsewhere. Every result is rebuilt from the committed files.
+The benches run on six cores beside the flow's checks on two, each group
+pinned with `taskset`, so `make test` needs eight cores
+(`runs/ci.rst`, section Run time of make test). A run of `.ci/run` with an
+empty HOME on a fresh clone of `933cfb0` with this layout took 921 s, where
+the same checks one after the other took 1,968 s. `build/` may be a link to
+a folder elsewhere. Every result is rebuilt from the committed files.
 
 ## Sign-off and hand-off
 
