@@ -37,9 +37,11 @@ release 1.0 and the ECO on it and signs off both was started on commit
 `runs/signoff.csv` at `674ab19`, so its ECO sign-off cannot pass the
 `record` check. The release bars (`signoff run
 signoff/chehalis_gzc_saturation.toml --release`) passed on run `sat2`'s
-layout at `674ab19` (32 checks, `lock` and `record` included). A clean run
-on a commit that has the rows, and the release bars on its ECO database,
-are what remains before release 1.1 is declared.
+layout at `674ab19` (32 checks, `lock` and `record` included). In run `release6` the
+ECO on the rebuilt release 1.0 database made the same 141 cells, routed the
+same 446 nets and made the same fixes as in run `sat2`. A clean run on a
+commit that has the rows, and the release bars on its ECO database, are
+what remains before release 1.1 is declared.
 
 Targets on the release 1.1 ECO layout (run `sat2`, built by the ECO scripts
 of commit `6c04d09`, judged at `4d03d28`):
