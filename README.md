@@ -38,6 +38,9 @@ release 1.0 and the ECO on it and signs off both was started on commit
 `record` check. The release bars (`signoff run
 signoff/chehalis_gzc_saturation.toml --release`) passed on run `sat2`'s
 layout at `674ab19` (32 checks, `lock` and `record` included). In run `release6` the
+release 1.0 half gave `SIGNOFF PASS` for `chehalis_gzc-eco` (30 checks, DRC
+with the extra rules, `record` within its bounds) with the figures of run
+`release5` (setup +0.20648 ns, hold +0.030901 ns, 66.662 mW), and the
 ECO on the rebuilt release 1.0 database made the same 141 cells, routed the
 same 446 nets and made the same fixes as in run `sat2`. A clean run on a
 commit that has the rows, and the release bars on its ECO database, are
