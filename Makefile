@@ -61,6 +61,7 @@ xcheck-bad: flow-synth
 	@if scripts/xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v +skip_reset > build/xcheck-bad.log; then \
 	  echo "xcheck-bad: the check passed with unknown resets"; exit 1; \
 	else \
+	  grep -q '^xcheck: FAIL$$' build/xcheck-bad.log || { echo "xcheck-bad: the check stopped before its verdict"; exit 1; }; \
 	  echo "xcheck-bad: the check failed with unknown resets, as it must"; \
 	fi
 	mkdir -p build/xcheck
@@ -69,6 +70,7 @@ xcheck-bad: flow-synth
 	@if scripts/xcheck.sh build/xcheck/unreset.v > build/xcheck-unreset.log; then \
 	  echo "xcheck-bad: the check passed a flop without reset"; exit 1; \
 	else \
+	  grep -q '^xcheck: FAIL$$' build/xcheck-unreset.log || { echo "xcheck-bad: the check stopped before its verdict"; exit 1; }; \
 	  echo "xcheck-bad: the check failed on a flop without reset, as it must"; \
 	fi
 

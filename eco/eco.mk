@@ -135,6 +135,7 @@ saturation-xcheck-bad:
 	    > build/saturation-xcheck-bad.log; then \
 	  echo "saturation-xcheck-bad: the check passed with unknown resets"; exit 1; \
 	else \
+	  grep -q '^xcheck: FAIL$$' build/saturation-xcheck-bad.log || { echo "saturation-xcheck-bad: the check stopped before its verdict"; exit 1; }; \
 	  echo "saturation-xcheck-bad: the check failed with unknown resets, as it must"; \
 	fi
 	mkdir -p build/xcheck
@@ -144,6 +145,7 @@ saturation-xcheck-bad:
 	    > build/saturation-xcheck-unreset.log; then \
 	  echo "saturation-xcheck-bad: the check passed a flop without reset"; exit 1; \
 	else \
+	  grep -q '^xcheck: FAIL$$' build/saturation-xcheck-unreset.log || { echo "saturation-xcheck-bad: the check stopped before its verdict"; exit 1; }; \
 	  echo "saturation-xcheck-bad: the check failed on a flop without reset, as it must"; \
 	fi
 

@@ -120,7 +120,7 @@ cell-area:
 .PHONY: cell-kinds
 cell-kinds:
 	openroad -no_init -no_splash -threads 4 -exit -python scripts/cell_kinds.py \
-		$(wildcard $(FLOW_RESULTS)/3_place.odb $(FINAL_RESULTS)/6_final.odb)
+		$(FLOW_RESULTS)/3_place.odb $(FINAL_RESULTS)/6_final.odb
 
 # Run the flow that CI runs
 flow: flow-check flow-check-bad

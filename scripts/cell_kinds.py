@@ -1,5 +1,6 @@
 # Chehalis-GZC cell area by kind
 
+import os
 import re
 import sys
 
@@ -140,6 +141,9 @@ def print_table(path, counts, areas, steps):
 
 if len(sys.argv) < 2:
     sys.exit("cell_kinds: no database given")
+missing = [path for path in sys.argv[1:] if not os.path.isfile(path)]
+if missing:
+    sys.exit("cell_kinds: no database at " + ", ".join(missing))
 
 results = []
 for path in sys.argv[1:]:
