@@ -1,8 +1,8 @@
 # Formal proofs
 
 FORMAL_DIR ?= build/formal
-FORMAL_PROOFS := desc_gen_credit bank_ctrl_blocked finder_list finder_miter
-FORMAL_BAD := desc_gen_credit:bad_bound desc_gen_credit:bad_bit bank_ctrl_blocked:bad finder_list:bad_height finder_list:bad_order finder_miter:bad_mutation finder_miter:bad_order
+FORMAL_PROOFS := desc_gen_credit bank_ctrl_blocked finder_list finder_miter ring_status_hold ring_status_hold:prove_saturation
+FORMAL_BAD := desc_gen_credit:bad_bound desc_gen_credit:bad_bit bank_ctrl_blocked:bad finder_list:bad_height finder_list:bad_order finder_miter:bad_mutation finder_miter:bad_order ring_status_hold:bad ring_status_hold:bad_saturation
 FINDER_STAY_VALID := stay_valid\[i\] = list\[i\]\.valid & !stage_first;
 
 .PHONY: formal formal-bad
@@ -29,25 +29,56 @@ $(FORMAL_DIR)/gzc_finder_mutant.sv: rtl/gzc_finder.sv tests/formal/formal.mk
 $(FORMAL_DIR)/gzc_finder_mutant_first_word.sv: rtl/gzc_finder.sv tests/formal/formal.mk
 	$(call finder_mutant,stay_valid[i] = (i == C - 1) | (list[i].valid \& !stage_first);)
 
+# Release 1.1's ring, from the released RTL and the ECO's RTL patch
+$(FORMAL_DIR)/saturation/rtl/gzc_ring.sv: rtl/gzc_ring.sv eco/rtl.patch
+	@rm -rf $(FORMAL_DIR)/saturation
+	@mkdir -p $(FORMAL_DIR)/saturation
+	@cp -r rtl $(FORMAL_DIR)/saturation/
+	@patch --quiet --no-backup-if-mismatch -d $(FORMAL_DIR)/saturation -p1 < eco/rtl.patch
+	@echo "formal: wrote $(FORMAL_DIR)/saturation/rtl"
+
+# Write the surviving mutant of the ring, status_hold loading while
+# status_ack is high, and check that exactly that line changed
+RING_HOLD_LOAD := ^    if (status_request_seen \&\& !status_ack) begin$$
+define ring_mutant
+	@mkdir -p $(@D)
+	@sed -e 's/$(RING_HOLD_LOAD)/    if (status_request_seen \&\& status_ack) begin/' $< > $@.tmp
+	@if [ "$$(diff $< $@.tmp | grep -c '^>')" -ne 1 ]; then \
+	  echo "formal: the edit of $< did not apply, see $@.tmp"; \
+	  exit 1; \
+	fi
+	@mv $@.tmp $@
+	@echo "formal: wrote $@"
+endef
+
+$(FORMAL_DIR)/gzc_ring_mutant.sv: rtl/gzc_ring.sv tests/formal/formal.mk
+	$(ring_mutant)
+
+$(FORMAL_DIR)/saturation/gzc_ring_mutant.sv: $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv tests/formal/formal.mk
+	$(ring_mutant)
+
 # Prove the invariants and the miter behind the equivalent mutants
-formal: $(FORMAL_DIR)/gzc_finder_mutant.sv
+formal: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv
 	@mkdir -p $(FORMAL_DIR)
 	@export FORMAL_DIR=$(FORMAL_DIR); \
 	failed=0; \
-	for proof in $(FORMAL_PROOFS); do \
+	for item in $(FORMAL_PROOFS); do \
+	  proof=$${item%%:*}; task=prove; run=$$proof; \
+	  case $$item in *:*) task=$${item#*:}; run=$${proof}_$$task;; esac; \
 	  start=$$(date +%s); \
-	  if sby -f -d $(FORMAL_DIR)/$$proof tests/formal/$$proof.sby prove > $(FORMAL_DIR)/$$proof.log 2>&1; then \
-	    echo "formal: $$proof proved in $$(( $$(date +%s) - start )) s"; \
+	  if sby -f -d $(FORMAL_DIR)/$$run tests/formal/$$proof.sby $$task > $(FORMAL_DIR)/$$run.log 2>&1; then \
+	    echo "formal: $$proof $$task proved in $$(( $$(date +%s) - start )) s"; \
 	  else \
-	    grep "summary:\|DONE" $(FORMAL_DIR)/$$proof.log; \
-	    echo "formal: $$proof NOT proved, see $(FORMAL_DIR)/$$proof.log"; \
+	    grep "summary:\|DONE" $(FORMAL_DIR)/$$run.log; \
+	    echo "formal: $$proof $$task NOT proved, see $(FORMAL_DIR)/$$run.log"; \
 	    failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
 
 # Show that every proof fails with a weakened bound, input or mutant
-formal-bad: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/gzc_finder_mutant_first_word.sv
+formal-bad: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/gzc_finder_mutant_first_word.sv $(FORMAL_DIR)/gzc_ring_mutant.sv \
+		$(FORMAL_DIR)/saturation/gzc_ring_mutant.sv
 	@mkdir -p $(FORMAL_DIR)
 	@export FORMAL_DIR=$(FORMAL_DIR); \
 	failed=0; \
