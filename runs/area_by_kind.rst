@@ -209,6 +209,32 @@ the run's folder, with one hold buffer renamed. It stopped as it must:
    cell_kinds: no kind for spare_buffer_1 (sg13g2_dlygate4sd3_1, source TIMING)
    cell_kinds: FAIL, 1 cells of /tmp/ck/unknown_name.odb have no kind
 
+Release 1.1 ECO
+---------------
+
+The script also sorts the cells of the saturation ECO, by the names that
+``flow/saturation_*.tcl`` gives them. It was run on run ``release5``'s
+signed-off database and run ``sat2``'s ECO layout (the development build's
+``build/flow/saturation/results/6_final.odb``). The change between the two:
+
+.. code-block:: text
+
+   kind                              cells  area (mm2) of growth
+   logic gates                        +102     +0.0011     39.1%
+   scan flops                          +16     +0.0010     36.7%
+   clock buffers and inverters         +12     +0.0005     19.7%
+   design repair buffers                +5     +0.0001      1.8%
+   hold buffers                         +4     +0.0001      2.4%
+   antenna diodes                       +2     +0.0000      0.4%
+   fill                               -760     -0.0028         -
+   cell area                                   +0.0028
+
+The 102 logic cells are the 98 status cone cells and the 4 ring load AND-OR
+cells. The 12 clock buffers are leaf twins (``sg13g2_buf_16``). The design
+repair buffers are the 2 ``scan_en`` twins, the fanout split, the isolation
+buffer and one ``wire`` buffer from ``repair_design``. Every one of the
+141 cells has a kind, and every row of the released cells keeps its count.
+
 What this leaves open
 ---------------------
 

@@ -266,14 +266,13 @@ Area by kind
 The split of release 1.0's area growth from placement to sign-off is in
 ``runs/area_by_kind.rst``: of the 0.211 mm2 that the cells grow, the clock
 tree takes 0.154 mm2 and hold repair 0.049 mm2. That is where a later power
-and area recovery would start. The ECO adds 0.0028 mm2.
+and area recovery would start. The ECO adds 0.0028 mm2, split by kind in
+the same record (section Release 1.1 ECO).
 
 What was not run
 ----------------
 
-``scripts/cell_kinds.py`` does not know the ECO's cell names and stops on
-the ECO layout, so the ECO's cells are counted by master above and not by
-kind. The withdrawn-shape check was run over the whole build folder, where
+The withdrawn-shape check was run over the whole build folder, where
 it also found the bad-input netlist inside the copies that earlier ``make
 signoff`` runs cloned under ``build/``, which a clean checkout does not
 have. The ECO of these runs started from run ``release5``'s database in

@@ -49,6 +49,13 @@ INSERTED = [
     ("antenna diodes", "SRAM inputs", r"^sram_diode_\d+$", r"^sg13g2_antennanp$", {"NONE"}),
     ("antenna diodes", "repair_antennas", r"^ANTENNA_", r"^sg13g2_antennanp$", {"NONE"}),
     ("fill", "filler_placement", r"^FILLER_", r"^sg13g2_fill_\d+$", {"DIST"}),
+    ("clock buffers and inverters", "leaf twins (ECO 1.1)", r"^sat_clock_twin_\d+$", BUFFER, {"NONE"}),
+    ("design repair buffers", "scan_en twins (ECO 1.1)", r"^sat_scan_en_twin_\d+$", BUFFER, {"NONE"}),
+    ("design repair buffers", "fanout split (ECO 1.1)", r"^sat_split_\d+$", BUFFER, {"NONE"}),
+    ("design repair buffers", "isolation (ECO 1.1)", r"^sat_isolate_\d+$", BUFFER, {"NONE"}),
+    ("hold buffers", "hold delay (ECO 1.1)", r"^sat_hold\d+$", BUFFER, {"TIMING"}),
+    ("logic gates", "ring load (ECO 1.1)", r"^sat_ring_load_\d+$", r"^sg13g2_a21o_1$", {"NONE"}),
+    ("logic gates", "status cones (ECO 1.1)", r"^sat_\d+$", ANY, {"NONE"}),
 ]
 
 # Clock gates come from synthesis, from the RTL's wrappers and from cloning
