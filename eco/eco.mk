@@ -77,11 +77,11 @@ SAT_VIEWS       := VIEWS_ODB=$(SAT_RESULTS)/6_final.odb VIEWS_GDS=$(SAT_RESULTS)
 
 .PHONY: saturation-signoff-checks saturation-signoff-run saturation-clock-report saturation-scan-shift \
 	saturation-scan-shift-bad saturation-current-check saturation-current-check-bad saturation-xcheck \
-	saturation-xcheck-bad saturation-floorplan-check saturation-views
+	saturation-xcheck-bad saturation-floorplan-check saturation-floorplan-check-bad saturation-views
 
 saturation-signoff-checks: saturation-signoff-run saturation-clock-report saturation-current-check \
 	saturation-current-check-bad saturation-scan-shift saturation-scan-shift-bad saturation-xcheck \
-	saturation-xcheck-bad saturation-floorplan-check macro-check saturation-views
+	saturation-xcheck-bad saturation-floorplan-check saturation-floorplan-check-bad macro-check saturation-views
 
 saturation-signoff-run:
 	$(SIGNOFF) run $(SAT_CONFIG) --out $(SAT_SIGNOFF_OUT)
@@ -153,6 +153,19 @@ saturation-xcheck-bad:
 saturation-floorplan-check:
 	openroad -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
 		$(SAT_RESULTS)/6_final.odb flow/config.mk --routed
+
+# Show that the check fails on a routed wire drawn into the keep-out
+saturation-floorplan-check-bad:
+	GOOD_ODB=$(SAT_RESULTS)/6_final.odb BAD_ODB=$(SAT_DIR)/keepout_wire.odb \
+		openroad -no_init -no_splash -exit tests/cases/keepout_wire/add_wire.tcl
+	@if openroad -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
+		$(SAT_DIR)/keepout_wire.odb flow/config.mk --routed > $(SAT_DIR)/keepout_wire.log 2>&1; then \
+	  echo "saturation-floorplan-check-bad: the check passed a wire in the keep-out"; exit 1; \
+	elif grep -q "^check keep-out free of Metal1 to Metal5: FAIL keepout_wire routed wire" $(SAT_DIR)/keepout_wire.log; then \
+	  echo "saturation-floorplan-check-bad: the check failed on the wire in the keep-out, as it must"; \
+	else \
+	  echo "saturation-floorplan-check-bad: the check failed without naming the wire, see $(SAT_DIR)/keepout_wire.log"; exit 1; \
+	fi
 
 # Hand-off views of the ECO's layout and their read-backs
 saturation-views:

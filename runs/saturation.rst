@@ -245,7 +245,10 @@ All were run on the layout of run ``sat2``:
   on the total length.
 - ``make saturation-floorplan-check``: pins, pin sides, keep-out, macros,
   routing layers and the eight chains pass. The placement's utilization
-  target is not judged on a routed database.
+  target is not judged on a routed database. A later check on a copy with
+  a Metal2 wire drawn into the keep-out (``make
+  saturation-floorplan-check-bad``, added after these runs) fails and names
+  the wire.
 - ``make saturation-xcheck`` on the patched synthesis passes, and fails with
   the resets left unknown and with one control flop's reset removed.
 - ``make saturation-current-check`` on the sign-off run's IR results: every
