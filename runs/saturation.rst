@@ -227,9 +227,19 @@ Figures against release 1.0
      - 4,064
      - 4,093
 
-The worst hold slack at the slow corner moved from +0.032 to +0.054 ns.
-The ECO changes no released path on purpose, so the likely cause is a
-neighbour that the router rerouted, but the path was not traced. The field
+The worst hold slack at the slow corner moved from +0.032 to +0.054 ns on
+the same path, from ``u_lane2.u_bank_ctrl.bank_write_data[61]`` to
+``A_DIN[29]`` of lane 2's upper SRAM. The register's output now also drives
+the lane's saturation compare, so its net carries three loads in place of
+two (22.96 against 20.09 fF in the slow corner's hold report), and the data
+arrives 0.023 ns later:
+
+.. code-block:: text
+
+   release5  0.3631  2.9621 ^ bank_write_data[61]$_DFF_P_/Q   3.1932 arrival  0.0317 slack
+   sat2      0.3782  2.9793 ^ bank_write_data[61]$_DFF_P_/Q   3.2166 arrival  0.0540 slack
+
+The field
 costs 0.17 mW at the workload, 0.12 mW of it in the clock network (26.12
 against 26.25 mW).
 
