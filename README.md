@@ -154,6 +154,12 @@ Open items, none of which the sign-off command judges:
   every `CANDIDATES` setting (run record "Run c4").
 - A region per lane made placement worse and was rejected (run record
   "Runs xreg_base, xreg_lane_names and xreg_lane").
+- A core reset in the middle of a status refresh drops `status_ack` while
+  the ring's synchronized copy of it can still be high, so the ring can copy
+  the status hold register in the cycle the core reloads it, and the
+  snapshot can then mix two words. The next refresh restores it. This was
+  found by reasoning about the crossing while proving its core side
+  (`tests/formal/README.rst`), and no test or proof covers it.
 
 ## RTL freeze
 
