@@ -120,6 +120,16 @@ fails = "bench:run/test=saturation_edges"
 patch = "tests/cases/saturation_faults/collecting_kept_in_reset.patch"
 fails = "bench:run/test=saturation_resets"
 
+# A zoom peak 32768 counts over the threshold lost, and the reset bypass of
+# scan mode inverted
+[[fault]]
+patch = "tests/cases/saturation_faults/finder_margin_bit.patch"
+fails = "bench:run/test=saturation_edges"
+
+[[fault]]
+patch = "tests/cases/saturation_faults/scan_bypass_inverted.patch"
+fails = "bench:run/test=ring_reset"
+
 # The ECO's own targets
 # The ECO counts 141 cells of its own: 16 registers, 102 logic cells (the
 # cones and the ring's four AND-OR cells), 12 clock buffers, 9 buffers and

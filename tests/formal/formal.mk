@@ -1,8 +1,9 @@
 # Formal proofs
 
 FORMAL_DIR ?= build/formal
-FORMAL_PROOFS := desc_gen_credit bank_ctrl_blocked finder_list finder_miter ring_status_hold ring_status_hold:prove_saturation
-FORMAL_BAD := desc_gen_credit:bad_bound desc_gen_credit:bad_bit bank_ctrl_blocked:bad finder_list:bad_height finder_list:bad_order finder_miter:bad_mutation finder_miter:bad_order ring_status_hold:bad ring_status_hold:bad_saturation
+FORMAL_PROOFS := desc_gen_credit bank_ctrl_blocked finder_list finder_miter ring_status_hold ring_status_hold:prove_saturation desc_gen_guard
+FORMAL_BAD := desc_gen_credit:bad_bound desc_gen_credit:bad_bit bank_ctrl_blocked:bad finder_list:bad_height finder_list:bad_order finder_miter:bad_mutation finder_miter:bad_order ring_status_hold:bad ring_status_hold:bad_saturation \
+	desc_gen_guard:bad_compare desc_gen_guard:bad_mutation
 FINDER_STAY_VALID := stay_valid\[i\] = list\[i\]\.valid & !stage_first;
 
 .PHONY: formal formal-bad
@@ -57,8 +58,31 @@ $(FORMAL_DIR)/gzc_ring_mutant.sv: rtl/gzc_ring.sv tests/formal/formal.mk
 $(FORMAL_DIR)/saturation/gzc_ring_mutant.sv: $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv tests/formal/formal.mk
 	$(ring_mutant)
 
+# Write the surviving mutant of the descriptor generator, which loads
+# stage2_guard in every cycle, and check that only the module line and the
+# edited line changed
+DESC_GEN_STAGE2_LOAD := ^    if (stage1_valid) begin$$
+DESC_GEN_GUARD_LOAD := ^      stage2_guard <= stage1_guard;$$
+define desc_gen_mutant
+	@mkdir -p $(@D)
+	@sed -e 's/^module gzc_desc_gen #/module gzc_desc_gen_mutant #/' -e 's/$(1)/$(2)/' $< > $@.tmp
+	@if [ "$$(diff $< $@.tmp | grep -c '^>')" -ne 2 ]; then \
+	  echo "formal: the edit of $< did not apply, see $@.tmp"; \
+	  exit 1; \
+	fi
+	@mv $@.tmp $@
+	@echo "formal: wrote $@"
+endef
+
+$(FORMAL_DIR)/gzc_desc_gen_mutant.sv: rtl/gzc_desc_gen.sv tests/formal/formal.mk
+	$(call desc_gen_mutant,$(DESC_GEN_STAGE2_LOAD),    stage2_guard <= stage1_guard; if (stage1_valid) begin)
+
+# Write a wrong mutant that keeps the guard on coarse gates
+$(FORMAL_DIR)/gzc_desc_gen_mutant_coarse.sv: rtl/gzc_desc_gen.sv tests/formal/formal.mk
+	$(call desc_gen_mutant,$(DESC_GEN_GUARD_LOAD),      if (stage1_record) stage2_guard <= stage1_guard;)
+
 # Prove the invariants and the miter behind the equivalent mutants
-formal: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv
+formal: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv $(FORMAL_DIR)/gzc_desc_gen_mutant.sv
 	@mkdir -p $(FORMAL_DIR)
 	@export FORMAL_DIR=$(FORMAL_DIR); \
 	failed=0; \
@@ -78,7 +102,8 @@ formal: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/saturation/rtl/gzc_ring
 
 # Show that every proof fails with a weakened bound, input or mutant
 formal-bad: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/gzc_finder_mutant_first_word.sv $(FORMAL_DIR)/gzc_ring_mutant.sv \
-		$(FORMAL_DIR)/saturation/gzc_ring_mutant.sv
+		$(FORMAL_DIR)/saturation/gzc_ring_mutant.sv $(FORMAL_DIR)/gzc_desc_gen_mutant.sv \
+		$(FORMAL_DIR)/gzc_desc_gen_mutant_coarse.sv
 	@mkdir -p $(FORMAL_DIR)
 	@export FORMAL_DIR=$(FORMAL_DIR); \
 	failed=0; \
