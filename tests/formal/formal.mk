@@ -1,9 +1,9 @@
 # Formal proofs
 
 FORMAL_DIR ?= build/formal
-FORMAL_PROOFS := desc_gen_credit bank_ctrl_blocked finder_list finder_miter ring_status_hold ring_status_hold:prove_saturation desc_gen_guard
+FORMAL_PROOFS := desc_gen_credit bank_ctrl_blocked finder_list finder_miter ring_status_hold ring_status_hold:prove_saturation desc_gen_guard desc_gen_fetch desc_gen_fetch:prove_saturation
 FORMAL_BAD := desc_gen_credit:bad_bound desc_gen_credit:bad_bit bank_ctrl_blocked:bad finder_list:bad_height finder_list:bad_order finder_miter:bad_mutation finder_miter:bad_order ring_status_hold:bad ring_status_hold:bad_saturation \
-	desc_gen_guard:bad_compare desc_gen_guard:bad_mutation
+	desc_gen_guard:bad_compare desc_gen_guard:bad_mutation desc_gen_fetch:bad
 FINDER_STAY_VALID := stay_valid\[i\] = list\[i\]\.valid & !stage_first;
 
 .PHONY: formal formal-bad
@@ -101,7 +101,7 @@ formal: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/saturation/rtl/gzc_ring
 	exit $$failed
 
 # Show that every proof fails with a weakened bound, input or mutant
-formal-bad: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/gzc_finder_mutant_first_word.sv $(FORMAL_DIR)/gzc_ring_mutant.sv \
+formal-bad: $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/gzc_finder_mutant_first_word.sv $(FORMAL_DIR)/gzc_ring_mutant.sv \
 		$(FORMAL_DIR)/saturation/gzc_ring_mutant.sv $(FORMAL_DIR)/gzc_desc_gen_mutant.sv \
 		$(FORMAL_DIR)/gzc_desc_gen_mutant_coarse.sv
 	@mkdir -p $(FORMAL_DIR)
