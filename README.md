@@ -202,11 +202,12 @@ This is the command that CI runs (`.ci/run`). It runs:
   vectors, then `signoff run signoff/chehalis_gzc_saturation.toml --only
   lock,design,bench,coverage,mutants`, and the mutants once more with
   `--seed 1`, since the default draw has no mutant in the new logic,
-- the proofs that the three surviving mutants of the release's draw change
-  no output, and the proof of the status crossing's hold register, on the
-  released ring and on release 1.1's, that answers the survivor of the seed-1
-  draw (`make formal`, `tests/formal/README.rst`), and each proof once with
-  a weakened property or a wrong mutant, which must fail,
+- the proofs behind every surviving mutant that no port-level test can
+  catch: the three of release 1.0's draw, mutant 107 of release 1.1's
+  default draw and mutants 1 and 7 of its seed-1 draw (`make formal`,
+  `tests/formal/README.rst`), and each proof once with a weakened property
+  or a wrong mutant, which must fail. The seed-1 draw's mutants 9 and 15
+  are caught by the bench,
 - the flow through placement with its checks (`make flow`), and the
   floorplan check on the placed design and on a bad copy with a macro in
   the keep-out,
