@@ -29,8 +29,9 @@ ECO on release 1.0's routed layout, so the outline, the pins, their order
 and the placement of every released cell are unchanged, and the sign-off
 command's frozen check holds the layout to that. The rest of this guide
 gives release 1.0's figures. For release 1.1, note the following, from run
-``sat2`` (``runs/saturation.rst``), the ECO on release 1.0's layout signed
-off with ``signoff/chehalis_gzc_saturation.toml``:
+``release7`` (``runs/release7.rst``), the clean build of release 1.1 signed
+off with ``signoff/chehalis_gzc_saturation.toml``. Development run ``sat2``
+(``runs/saturation.rst``) gave the same layout and figures.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +65,8 @@ off with ``signoff/chehalis_gzc_saturation.toml``:
      - 1,481 to 1,487 on ``clk``, 176 on ``ring_clk``
 
 The release 1.0 figures are those of run ``release5``, the rebuild of
-release 1.0's layout by the scripts that release 1.1 builds on. A
+release 1.0's layout by the scripts that release 1.1 builds on, which run
+``release7`` repeated. A
 register ring that reads the status should take bits 54:51 as the new
 field. A host that ignores them sees no other change. The hand-off views of
 the ECO layout are written by ``make saturation-views`` into

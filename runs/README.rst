@@ -399,6 +399,16 @@ the kit's deck is in the run record.
      - 1.281
      - -
      - ECO of ``6c04d09`` on run ``release5``'s layout
+   * - ``release7``
+     - GDS, both ECOs, both sign-offs
+     - +0.207
+     - 0
+     - +0.031
+     - 0
+     - 0 router markers, kit deck clean with extra rules
+     - 1.281
+     - -
+     - ``2084053``, release 1.1 (release 1.0's half as run ``release5``)
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Earlier versions of this table gave the flow's design area from the clock
@@ -424,7 +434,9 @@ run ``release`` are the sign-off command's, with extracted parasitics.
 ``signoff.csv`` holds the figures that the sign-off command's ``record``
 check compares. The rows of ``chehalis_gzc_saturation`` are those of run
 ``sat2``, written by a full run of ``signoff run
-signoff/chehalis_gzc_saturation.toml --record`` on it. The rows of
+signoff/chehalis_gzc_saturation.toml --record`` on it. Run ``release7``
+measured the same figures, and its ``record`` checks passed for both
+configurations. The rows of
 ``chehalis_gzc-eco`` are the 17 main figures of run ``eco3``'s layout,
 written by ``signoff run signoff/chehalis_gzc.toml -D variant=eco --only
 bench,coverage,mutants,size,crossings,placement,routing,power,ir,parasitics,slack,clocks,constrained,exceptions,goals,record
@@ -471,4 +483,6 @@ Records:
 - ``saturation.rst``: the release 1.1 ECO (runs ``sat1`` and ``sat2``), its
   steps, frozen figures, new clock sinks and figures against release 1.0.
 - ``area_by_kind.rst``: release 1.0's standard-cell area at placement and
-  sign-off, split by kind of cell.
+  sign-off, split by kind of cell, and the cells of the release 1.1 ECO.
+- ``release7.rst``: ``make signoff`` on a clean clone of release 1.1, which
+  rebuilt both layouts and passed, and the release bars on its ECO.

@@ -289,4 +289,6 @@ The withdrawn-shape check was run over the whole build folder, where
 it also found the bad-input netlist inside the copies that earlier ``make
 signoff`` runs cloned under ``build/``, which a clean checkout does not
 have. The ECO of these runs started from run ``release5``'s database in
-place of the one that ``make signoff`` builds in the same checkout.
+place of the one that ``make signoff`` builds in the same checkout. Run
+``release7`` (``runs/release7.rst``) did that from a clean clone and made
+the same layout.

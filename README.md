@@ -10,9 +10,10 @@ adds a per-lane flag in the status word that tells the host which lanes'
 histograms clipped in the last frame, made as an ECO on release 1.0's
 routed layout.
 
-![Routed layout of run sat2](runs/sat2_routed.png)
+![Routed layout of release 1.1](runs/sat2_routed.png)
 
-The picture is the routed GDS of run `sat2`, the release 1.1 ECO (Metal2
+The picture is the routed GDS of release 1.1, drawn from run `sat2` and
+equal byte for byte to the one drawn from run `release7` (Metal2
 red, Metal3 green, Metal4 blue, Metal5 orange, the grid's top metals grey):
 the ten SRAMs in rows along the north and south edges and in the middle of
 the west half, and the keep-out at the north-east corner, crossed only by
@@ -22,53 +23,56 @@ only in the ECO's 141 cells and their wires. The units' picture of release
 
 ## Status
 
-Release 1.0 is signed off (section Release 1.0 below). Release 1.1 adds the
-`saturated_lanes` status field as an ECO on release 1.0's routed database,
-with release 1.0's RTL, testbench and flow scripts left as released. Its
-layout, run `sat2` (`runs/saturation.rst`), gave `SIGNOFF PASS` (31 checks,
-DRC with the kit's extra rules) under the configuration
-`signoff/chehalis_gzc_saturation.toml`, which includes the locked limits
-under the ECO's name and a frozen table that keeps release 1.0's ports,
-pins, pin order, outline and placement.
+Release 1.1 is commit `2084053`. It adds the `saturated_lanes` status field
+(bits 54:51, one flag per lane that is set when a histogram bin clipped at
+65535 in the frame that `frames` counted last) as an ECO on release 1.0's
+routed database, with release 1.0's RTL, testbench and flow scripts left as
+released. The ECO adds 141 cells and moves or removes none, and the
+configuration `signoff/chehalis_gzc_saturation.toml` holds the layout to
+release 1.0's ports, pins, pin order, outline and placement through its
+frozen table. The change for an integrator is in `doc/integration.rst`,
+section Release 1.1.
 
-Release 1.1 is not declared yet. The clean `make signoff` that rebuilds
-release 1.0 and the ECO on it and signs off both was started on commit
-`8b7a933` (run `release6`), before the ECO's rows were recorded in
-`runs/signoff.csv` at `674ab19`, so its ECO sign-off cannot pass the
-`record` check. The release bars (`signoff run
-signoff/chehalis_gzc_saturation.toml --release`) passed on run `sat2`'s
-layout at `674ab19` (32 checks, `lock` and `record` included). In run `release6` the
-release 1.0 half gave `SIGNOFF PASS` for `chehalis_gzc-eco` (30 checks, DRC
-with the extra rules, `record` within its bounds) with the figures of run
-`release5` (setup +0.20648 ns, hold +0.030901 ns, 66.662 mW), and the
-ECO on the rebuilt release 1.0 database made the same 141 cells, routed the
-same 446 nets and made the same fixes as in run `sat2`. A clean run on a
-commit that has the rows, and the release bars on its ECO database, are
-what remains before release 1.1 is declared.
+Run `release7` is `make signoff FLOW_CORES=8` on a clean clone of
+`2084053` (`runs/release7.rst`). In 3 h 38 min it rebuilt release 1.0, ran
+its ECO stage and the saturation ECO on the result, and gave `SIGNOFF PASS`
+for both `chehalis_gzc-eco` (release 1.0, 30 checks) and
+`chehalis_gzc_saturation` (31 checks), DRC with the kit's extra rules
+included, with every own check passing and every bad input failing. The
+release bars, `signoff run signoff/chehalis_gzc_saturation.toml --release`,
+then passed on that run's ECO database at the same commit (32 checks,
+`lock` and `record` included). Release 1.0's half gave the figures of its
+record, and the ECO layout equals the one of development run `sat2`
+(`runs/saturation.rst`).
 
-Targets on the release 1.1 ECO layout (run `sat2`, built by the ECO scripts
-of commit `6c04d09`, judged at `4d03d28`):
+Targets on the release 1.1 ECO layout (run `release7`, commit `2084053`):
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench (patched), run `sat2` |
-| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench (patched), run `sat2` |
-| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench (patched), run `sat2` |
-| Core clock, slow corner with OCV | 136 MHz | WNS +0.207 ns, no failing endpoint; +1.849 ns typical, +2.436 ns fast | sign-off, run `sat2` |
-| Hold, every corner, both modes | met | +0.054 ns slow, +0.072 ns typical, +0.031 ns fast | sign-off, run `sat2` |
-| Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 102.6 ps (150 allowed) | sign-off, run `sat2` |
-| Static IR drop per rail | at most 3% | 0.19% (2.32 mV) | sign-off, run `sat2` |
-| DRC and LVS | clean | clean, with the kit's main and extra rules; density not checked | sign-off, run `sat2` |
-| Outline | die at most 2,789,300 um2, aspect 1.2 to 1.3 | 2,789,226 um2, 1.245 (unchanged) | sign-off goals, run `sat2` |
-| ECO: cells added, moved, nets rerouted | 141, 0, at most 1,000 (the ECO's own goals) | 139 counted by the frozen check (the ECO's 141 less 2 antenna diodes), 0, 907 | sign-off goals, run `sat2` |
-| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,341 synthesized (patched RTL), 62,918 routed | run `sat2` |
+| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench (patched), run `release7` |
+| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench (patched), run `release7` |
+| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench (patched), run `release7` |
+| Core clock, slow corner with OCV | 136 MHz | WNS +0.207 ns, no failing endpoint; +1.849 ns typical, +2.436 ns fast | sign-off, run `release7` |
+| Hold, every corner, both modes | met | +0.054 ns slow, +0.072 ns typical, +0.031 ns fast | sign-off, run `release7` |
+| Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 102.6 ps (150 allowed) | sign-off, run `release7` |
+| Static IR drop per rail | at most 3% | 0.19% (2.32 mV) | sign-off, run `release7` |
+| DRC and LVS | clean | clean, with the kit's main and extra rules; density not checked | sign-off, run `release7` |
+| Grid current against the kit's DC limits | within | 45.4% of the limit at worst, as in release 1.0 | `make saturation-current-check`, run `release7` |
+| Outline | die at most 2,789,300 um2, aspect 1.2 to 1.3 | 2,789,226 um2, 1.245 (unchanged) | sign-off goals, run `release7` |
+| ECO: cells added, moved, nets rerouted | 141, 0, at most 1,000 (the ECO's own goals) | 139 counted by the frozen check (the ECO's 141 less 2 antenna diodes), 0, 907 | sign-off goals, run `release7` |
+| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,341 synthesized (patched RTL), 62,918 routed | run `release7` |
 
-Power at the workload is 66.8 mW at the typical corner (run `sat2`), 0.17 mW
-above release 1.0, an estimate as for release 1.0. The project's own checks
-on the ECO layout passed in run `sat2`, and each failed on its bad input:
-scan shift with the new chain lengths, floorplan, the four-state check on
-the patched netlist, grid current (45.4% of the kit's limit at worst, as in
-release 1.0), and the hand-off views with their read-backs.
+Power at the workload is 66.8 mW at the typical corner (run `release7`),
+0.17 mW above release 1.0, an estimate as for release 1.0. The new
+registers' clock arrivals at the slow corner are +0.04 to +0.24 ns from the
+mean register arrival of 2.922 ns on `clk` and about +0.12 ns from 1.097 ns
+on `ring_clk`, and none is on an SRAM clock tap (`runs/saturation.rst`).
+
+Commits after the release change no RTL patch, flow script or limit. They
+add two phases to release 1.1's testbench and two planted faults to its
+sign-off configuration, proofs for the surviving mutants, the ECO's cells to
+the area split by kind, and a bad input for the floorplan check on a routed
+database.
 
 ## Release 1.0
 
