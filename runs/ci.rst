@@ -218,6 +218,18 @@ the machine's load average was near 20:
    make test: every check passed
    ci: make test passed in 921 s
 
+The same command on a fresh clone of ``4104a00``, which adds two phases
+to release 1.1's bench and five proofs with their weakened runs, passed in
+880 s with other runs on the machine:
+
+.. code-block:: text
+
+   formal: desc_gen_fetch prove_saturation proved in 1 s
+   formal-bad: desc_gen_fetch bad failed in 1 s, as it must
+   PASS  mutants      2 of 2 items passed, 358 s
+   make test: every check passed
+   ci: make test passed in 880 s
+
 What this leaves open
 ~~~~~~~~~~~~~~~~~~~~~
 

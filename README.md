@@ -227,7 +227,8 @@ The benches run on six cores beside the flow's checks on two, each group
 pinned with `taskset`, so `make test` needs eight cores
 (`runs/ci.rst`, section Run time of make test). A run of `.ci/run` with an
 empty HOME on a fresh clone of `933cfb0` with this layout took 921 s, where
-the same checks one after the other took 1,968 s. `build/` may be a link to
+the same checks one after the other took 1,968 s, and on a fresh clone of
+`4104a00`, with the added bench phases and proofs, 880 s. `build/` may be a link to
 a folder elsewhere. Every result is rebuilt from the committed files.
 
 ## Sign-off and hand-off
