@@ -9,6 +9,7 @@ include flow/correlate.mk
 include flow/views.mk
 include tests/formal/formal.mk
 include eco/eco.mk
+include lowpower/lowpower.mk
 
 .PHONY: test bench early xcheck xcheck-bad model-test vectors vectors-check macro-check macro-check-bad
 

@@ -10,8 +10,10 @@ FLOW_RESULTS := $(FLOW_WORK)/results
 SIGNOFF_VARIANT ?= eco
 FINAL_RESULTS   := build/flow/$(SIGNOFF_VARIANT)/results
 
+FLOW_CONFIG ?= flow/config.mk
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	WORK_HOME=$(FLOW_WORK) \
 	RESULTS_DIR=$(FLOW_RESULTS) \
