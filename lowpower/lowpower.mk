@@ -19,3 +19,29 @@ lowpower-src: saturation-src
 # Run release 1.1's bench on release 1.2's RTL through the sign-off command
 lowpower-bench: lowpower-src
 	$(SIGNOFF) run $(LP_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/lowpower_bench
+
+# Flow of release 1.2, a variant of its own
+.PHONY: lowpower-synth lowpower-place
+
+lowpower-synth: lowpower-src
+	$(MAKE) --no-print-directory $(LP_FLOW) flow-synth
+
+lowpower-place: lowpower-synth
+	$(MAKE) --no-print-directory $(LP_FLOW) flow-place
+
+# No clock gate behind a configuration copy's gate
+.PHONY: lowpower-gate-check lowpower-gate-check-bad
+lowpower-gate-check:
+	$(PYTHON) scripts/check_clock_gates.py $(LP_RESULTS)/1_2_yosys.v
+
+# Show that the check fails with one inferred gate moved behind a copy's gate
+lowpower-gate-check-bad:
+	mkdir -p $(LP_DIR)
+	$(PYTHON) tests/cases/nested_gate/nest_gate.py $(LP_RESULTS)/1_2_yosys.v $(LP_DIR)/nested_gate.v
+	@if $(PYTHON) scripts/check_clock_gates.py $(LP_DIR)/nested_gate.v > $(LP_DIR)/nested_gate.log; then \
+	  echo "lowpower-gate-check-bad: the check passed a nested gate"; exit 1; \
+	elif grep -q "^check_clock_gates: 1 nested gates\|behind a configuration copy's gate$$" $(LP_DIR)/nested_gate.log && grep -q "^check_clock_gates: FAIL$$" $(LP_DIR)/nested_gate.log; then \
+	  echo "lowpower-gate-check-bad: the check failed on the nested gate, as it must"; \
+	else \
+	  echo "lowpower-gate-check-bad: the check stopped before its verdict, see $(LP_DIR)/nested_gate.log"; exit 1; \
+	fi
