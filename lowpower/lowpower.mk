@@ -45,3 +45,13 @@ lowpower-gate-check-bad:
 	else \
 	  echo "lowpower-gate-check-bad: the check stopped before its verdict, see $(LP_DIR)/nested_gate.log"; exit 1; \
 	fi
+
+# Run the half-word bench alone through the sign-off command's bench check,
+# after checking its vectors against their generator
+LP_HALVES := build/lowpower_halves
+
+.PHONY: lowpower-halves
+lowpower-halves: lowpower-src
+	$(PYTHON) tests/lowpower/gen_halves.py --check
+	$(PYTHON) tests/lowpower/halves_config.py $(LP_HALVES)
+	$(SIGNOFF) run $(LP_HALVES)/chehalis_gzc_halves.toml -j 4 --only design,bench --out build/signoff/lowpower_halves

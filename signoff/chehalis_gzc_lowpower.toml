@@ -106,3 +106,10 @@ modes = ["shift"]
 input_ns = [0.0, 22.0]
 output_ns = [0.0, 22.0]
 
+# Directed runs on the half-word hazards of the histogram banks, beside
+# release 1.1's bench
+[[extra_bench]]
+top = "chehalis_gzc_halves_tb"
+files = ["tests/lowpower/chehalis_gzc_halves_tb.sv"]
+plusargs = ["+test=fresh_pairs", "+test=last_hit_readout", "+test=saturated_halves", "+test=merged_halves",
+            "+test=core_reset"]
