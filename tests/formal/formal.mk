@@ -1,9 +1,11 @@
 # Formal proofs
 
 FORMAL_DIR ?= build/formal
-FORMAL_PROOFS := desc_gen_credit bank_ctrl_blocked finder_list finder_miter ring_status_hold ring_status_hold:prove_saturation desc_gen_guard desc_gen_fetch desc_gen_fetch:prove_saturation
+FORMAL_PROOFS := desc_gen_credit bank_ctrl_blocked finder_list finder_miter ring_status_hold ring_status_hold:prove_saturation desc_gen_guard desc_gen_fetch desc_gen_fetch:prove_saturation \
+	bank_halves
 FORMAL_BAD := desc_gen_credit:bad_bound desc_gen_credit:bad_bit bank_ctrl_blocked:bad finder_list:bad_height finder_list:bad_order finder_miter:bad_mutation finder_miter:bad_order ring_status_hold:bad ring_status_hold:bad_saturation \
-	desc_gen_guard:bad_compare desc_gen_guard:bad_mutation desc_gen_fetch:bad
+	desc_gen_guard:bad_compare desc_gen_guard:bad_mutation desc_gen_fetch:bad \
+	bank_halves:bad_compare bank_halves:bad_free_reads bank_halves:bad_scan bank_halves:bad_whole_forward bank_halves:bad_hit_half_forward bank_halves:bad_fresh_half
 FINDER_STAY_VALID := stay_valid\[i\] = list\[i\]\.valid & !stage_first;
 
 .PHONY: formal formal-bad
@@ -81,8 +83,55 @@ $(FORMAL_DIR)/gzc_desc_gen_mutant.sv: rtl/gzc_desc_gen.sv tests/formal/formal.mk
 $(FORMAL_DIR)/gzc_desc_gen_mutant_coarse.sv: rtl/gzc_desc_gen.sv tests/formal/formal.mk
 	$(call desc_gen_mutant,$(DESC_GEN_GUARD_LOAD),      if (stage1_record) stage2_guard <= stage1_guard;)
 
+# Release 1.2's RTL, release 1.1's with the low-power patch on top
+$(FORMAL_DIR)/lowpower/rtl/gzc_bank_ctrl.sv: $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv lowpower/rtl.patch
+	@rm -rf $(FORMAL_DIR)/lowpower
+	@mkdir -p $(FORMAL_DIR)/lowpower
+	@cp -r $(FORMAL_DIR)/saturation/rtl $(FORMAL_DIR)/lowpower/
+	@patch --quiet --no-backup-if-mismatch -d $(FORMAL_DIR)/lowpower -p1 < lowpower/rtl.patch
+	@echo "formal: wrote $(FORMAL_DIR)/lowpower/rtl"
+
+# Edit a bank controller with sed and stop unless exactly the expected
+# number of lines changed
+define bank_edit
+	@mkdir -p $(@D)
+	@sed $(2) $< > $@.tmp
+	@if [ "$$(diff $< $@.tmp | grep -c '^>')" -ne $(1) ]; then \
+	  echo "formal: the edit of $< did not apply, see $@.tmp"; \
+	  exit 1; \
+	fi
+	@mv $@.tmp $@
+	@echo "formal: wrote $@"
+endef
+
+# Rename release 1.1's bank controller to sit beside release 1.2's
+$(FORMAL_DIR)/saturation/rtl/gzc_bank_ctrl.sv: $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv
+	@:
+
+$(FORMAL_DIR)/gzc_bank_ctrl_saturation.sv: $(FORMAL_DIR)/saturation/rtl/gzc_bank_ctrl.sv tests/formal/formal.mk
+	$(call bank_edit,1,-e 's/^module gzc_bank_ctrl #/module gzc_bank_ctrl_saturation #/')
+
+# Planted faults in release 1.2's bank controller
+BANK_S2_FORWARD := ^      s2_forward <= {2{write_forward \& (write_addr == s1_addr)}} \& write_known;$$
+BANK_STREAM_FORWARD := ^        forward <= write_forward \& (write_addr == s1_addr) \& write_known\[part \/ 2\];$$
+BANK_UPDATE_HALF := ^  assign update_half = !s2_valid_bit ? 2.b11 : (update_bin\[1\] ? 2.b10 : 2.b01);$$
+BANK_LOWPOWER := $(FORMAL_DIR)/lowpower/rtl/gzc_bank_ctrl.sv
+
+# Forward the whole write register, to the update and to the word stream
+$(FORMAL_DIR)/bank_fault/whole_forward.sv: $(BANK_LOWPOWER) tests/formal/formal.mk
+	$(call bank_edit,2,-e 's/$(BANK_S2_FORWARD)/      s2_forward <= {2{write_forward \& (write_addr == s1_addr)}};/' -e 's/$(BANK_STREAM_FORWARD)/        forward <= write_forward \& (write_addr == s1_addr);/')
+
+# Key forwarding to the update on the hit's own half
+$(FORMAL_DIR)/bank_fault/hit_half_forward.sv: $(BANK_LOWPOWER) tests/formal/formal.mk
+	$(call bank_edit,1,-e 's/$(BANK_S2_FORWARD)/      s2_forward <= {2{write_forward \& (write_addr == s1_addr)}} \& (s1_bin[1] ? 2'"'"'b10 : 2'"'"'b01);/')
+
+# Write only the hit's half of a word that is not yet valid
+$(FORMAL_DIR)/bank_fault/fresh_half.sv: $(BANK_LOWPOWER) tests/formal/formal.mk
+	$(call bank_edit,1,-e 's/$(BANK_UPDATE_HALF)/  assign update_half = update_bin[1] ? 2'"'"'b10 : 2'"'"'b01;/')
+
 # Prove the invariants and the miter behind the equivalent mutants
-formal: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv $(FORMAL_DIR)/gzc_desc_gen_mutant.sv
+formal: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv $(FORMAL_DIR)/gzc_desc_gen_mutant.sv \
+		$(FORMAL_DIR)/gzc_bank_ctrl_saturation.sv $(BANK_LOWPOWER)
 	@mkdir -p $(FORMAL_DIR)
 	@export FORMAL_DIR=$(FORMAL_DIR); \
 	failed=0; \
@@ -103,7 +152,8 @@ formal: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/saturation/rtl/gzc_ring
 # Show that every proof fails with a weakened bound, input or mutant
 formal-bad: $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/gzc_finder_mutant_first_word.sv $(FORMAL_DIR)/gzc_ring_mutant.sv \
 		$(FORMAL_DIR)/saturation/gzc_ring_mutant.sv $(FORMAL_DIR)/gzc_desc_gen_mutant.sv \
-		$(FORMAL_DIR)/gzc_desc_gen_mutant_coarse.sv
+		$(FORMAL_DIR)/gzc_desc_gen_mutant_coarse.sv $(FORMAL_DIR)/gzc_bank_ctrl_saturation.sv $(BANK_LOWPOWER) \
+		$(FORMAL_DIR)/bank_fault/whole_forward.sv $(FORMAL_DIR)/bank_fault/hit_half_forward.sv $(FORMAL_DIR)/bank_fault/fresh_half.sv
 	@mkdir -p $(FORMAL_DIR)
 	@export FORMAL_DIR=$(FORMAL_DIR); \
 	failed=0; \
