@@ -17,8 +17,9 @@ lowpower-src: saturation-src
 	patch --quiet --no-backup-if-mismatch -d $(LP_SRC) -p1 < lowpower/rtl.patch
 
 # Run release 1.1's bench on release 1.2's RTL through the sign-off command
+LP_BENCH_JOBS ?= 6
 lowpower-bench: lowpower-src
-	$(SIGNOFF) run $(LP_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/lowpower_bench
+	$(SIGNOFF) run $(LP_CONFIG) -j $(LP_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/lowpower_bench
 
 # Flow of release 1.2, a variant of its own
 .PHONY: lowpower-synth lowpower-place
@@ -55,3 +56,55 @@ lowpower-halves: lowpower-src
 	$(PYTHON) tests/lowpower/gen_halves.py --check
 	$(PYTHON) tests/lowpower/halves_config.py $(LP_HALVES)
 	$(SIGNOFF) run $(LP_HALVES)/chehalis_gzc_halves.toml -j 4 --only design,bench --out build/signoff/lowpower_halves
+
+.PHONY: lowpower-cts lowpower-grt lowpower-finish
+lowpower-cts: lowpower-place
+	$(MAKE) --no-print-directory $(LP_FLOW) flow-cts
+
+lowpower-grt: lowpower-cts
+	$(MAKE) --no-print-directory $(LP_FLOW) flow-grt
+
+lowpower-finish: lowpower-grt
+	$(MAKE) --no-print-directory $(LP_FLOW) flow-finish
+
+# Rerun one stage of release 1.2's flow on the saved database before it
+LP_STAGE ?= cts
+.PHONY: lowpower-stage
+lowpower-stage:
+	$(MAKE) --no-print-directory $(LP_FLOW) orfs-stage ORFS_STAGE=do-$(LP_STAGE)
+
+.PHONY: orfs-stage
+orfs-stage:
+	$(ORFS) $(ORFS_STAGE)
+
+# Checks on release 1.2's placed design, as CI runs them
+.PHONY: lowpower-place-checks lowpower-early lowpower-floorplan-check lowpower-scan-shift-place lowpower-xcheck
+lowpower-place-checks: lowpower-gate-check lowpower-gate-check-bad lowpower-floorplan-check \
+	lowpower-scan-shift-place lowpower-early lowpower-xcheck
+
+lowpower-early:
+	$(SIGNOFF) run $(LP_CONFIG) --early $(LP_RESULTS)/3_place.odb --out build/signoff/lowpower_early
+
+lowpower-floorplan-check:
+	openroad -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
+		$(LP_RESULTS)/3_place.odb flow/config.mk
+
+lowpower-scan-shift-place:
+	$(PYTHON) scripts/scan_shift.py $(LP_RESULTS)/3_place.odb build/scan/lowpower_place
+
+lowpower-xcheck:
+	XCHECK_OUT=build/xcheck_lowpower scripts/xcheck.sh $(LP_RESULTS)/1_2_yosys.v
+
+# Release 1.2's share of make test
+# The benches and the flow run side by side, each on cores of its own.
+LP_TEST_FLOW_CPUS  ?= 8-9
+LP_TEST_BENCH_CPUS ?= 10-14
+.PHONY: lowpower-test
+lowpower-test:
+	status=0; \
+	taskset --cpu-list $(LP_TEST_BENCH_CPUS) $(MAKE) --no-print-directory -j 1 LP_BENCH_JOBS=5 \
+		lowpower-bench lowpower-halves & benches=$$!; \
+	taskset --cpu-list $(LP_TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 FLOW_CORES=2 lowpower-place && \
+	taskset --cpu-list $(LP_TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 -k lowpower-place-checks || status=1; \
+	wait $$benches || status=1; \
+	exit $$status

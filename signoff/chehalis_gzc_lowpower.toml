@@ -113,3 +113,17 @@ top = "chehalis_gzc_halves_tb"
 files = ["tests/lowpower/chehalis_gzc_halves_tb.sv"]
 plusargs = ["+test=fresh_pairs", "+test=last_hit_readout", "+test=saturated_halves", "+test=merged_halves",
             "+test=core_reset"]
+
+# Half-word forwarding and first writes: a whole-word forward, forwarding
+# keyed on the hit's half, and a fresh word's first write to one half
+[[fault]]
+patch = "tests/cases/lowpower_faults/whole_word_forward.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/lowpower_faults/forward_hit_half.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/cases/lowpower_faults/fresh_write_one_half.patch"
+fails = "bench:run/test=workload"
