@@ -2,10 +2,12 @@
 
 FORMAL_DIR ?= build/formal
 FORMAL_PROOFS := desc_gen_credit bank_ctrl_blocked finder_list finder_miter ring_status_hold ring_status_hold:prove_saturation desc_gen_guard desc_gen_fetch desc_gen_fetch:prove_saturation \
-	bank_halves
+	bank_halves \
+	desc_gen_credit:prove_lowpower bank_ctrl_blocked:prove_lowpower finder_list:prove_lowpower finder_miter:prove_lowpower
 FORMAL_BAD := desc_gen_credit:bad_bound desc_gen_credit:bad_bit bank_ctrl_blocked:bad finder_list:bad_height finder_list:bad_order finder_miter:bad_mutation finder_miter:bad_order ring_status_hold:bad ring_status_hold:bad_saturation \
 	desc_gen_guard:bad_compare desc_gen_guard:bad_mutation desc_gen_fetch:bad \
-	bank_halves:bad_compare bank_halves:bad_free_reads bank_halves:bad_scan bank_halves:bad_whole_forward bank_halves:bad_hit_half_forward bank_halves:bad_fresh_half
+	bank_halves:bad_compare bank_halves:bad_free_reads bank_halves:bad_scan bank_halves:bad_whole_forward bank_halves:bad_hit_half_forward bank_halves:bad_fresh_half \
+	desc_gen_credit:bad_bit_lowpower bank_ctrl_blocked:bad_lowpower finder_list:bad_order_lowpower finder_miter:bad_mutation_lowpower
 FINDER_STAY_VALID := stay_valid\[i\] = list\[i\]\.valid & !stage_first;
 
 .PHONY: formal formal-bad
@@ -91,6 +93,16 @@ $(FORMAL_DIR)/lowpower/rtl/gzc_bank_ctrl.sv: $(FORMAL_DIR)/saturation/rtl/gzc_ri
 	@patch --quiet --no-backup-if-mismatch -d $(FORMAL_DIR)/lowpower -p1 < lowpower/rtl.patch
 	@echo "formal: wrote $(FORMAL_DIR)/lowpower/rtl"
 
+# Write release 1.2's finder mutants from its own finder
+$(FORMAL_DIR)/lowpower/rtl/gzc_finder.sv: $(FORMAL_DIR)/lowpower/rtl/gzc_bank_ctrl.sv
+	@:
+
+$(FORMAL_DIR)/gzc_finder_mutant_lowpower.sv: $(FORMAL_DIR)/lowpower/rtl/gzc_finder.sv tests/formal/formal.mk
+	$(call finder_mutant,stay_valid[i] = ((i == C - 1) | list[i].valid) \& !stage_first;)
+
+$(FORMAL_DIR)/gzc_finder_mutant_first_word_lowpower.sv: $(FORMAL_DIR)/lowpower/rtl/gzc_finder.sv tests/formal/formal.mk
+	$(call finder_mutant,stay_valid[i] = (i == C - 1) | (list[i].valid \& !stage_first);)
+
 # Edit a bank controller with sed and stop unless exactly the expected
 # number of lines changed
 define bank_edit
@@ -131,7 +143,7 @@ $(FORMAL_DIR)/bank_fault/fresh_half.sv: $(BANK_LOWPOWER) tests/formal/formal.mk
 
 # Prove the invariants and the miter behind the equivalent mutants
 formal: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv $(FORMAL_DIR)/gzc_desc_gen_mutant.sv \
-		$(FORMAL_DIR)/gzc_bank_ctrl_saturation.sv $(BANK_LOWPOWER)
+		$(FORMAL_DIR)/gzc_bank_ctrl_saturation.sv $(BANK_LOWPOWER) $(FORMAL_DIR)/gzc_finder_mutant_lowpower.sv
 	@mkdir -p $(FORMAL_DIR)
 	@export FORMAL_DIR=$(FORMAL_DIR); \
 	failed=0; \
@@ -153,7 +165,8 @@ formal: $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/saturation/rtl/gzc_ring
 formal-bad: $(FORMAL_DIR)/saturation/rtl/gzc_ring.sv $(FORMAL_DIR)/gzc_finder_mutant.sv $(FORMAL_DIR)/gzc_finder_mutant_first_word.sv $(FORMAL_DIR)/gzc_ring_mutant.sv \
 		$(FORMAL_DIR)/saturation/gzc_ring_mutant.sv $(FORMAL_DIR)/gzc_desc_gen_mutant.sv \
 		$(FORMAL_DIR)/gzc_desc_gen_mutant_coarse.sv $(FORMAL_DIR)/gzc_bank_ctrl_saturation.sv $(BANK_LOWPOWER) \
-		$(FORMAL_DIR)/bank_fault/whole_forward.sv $(FORMAL_DIR)/bank_fault/hit_half_forward.sv $(FORMAL_DIR)/bank_fault/fresh_half.sv
+		$(FORMAL_DIR)/bank_fault/whole_forward.sv $(FORMAL_DIR)/bank_fault/hit_half_forward.sv $(FORMAL_DIR)/bank_fault/fresh_half.sv \
+		$(FORMAL_DIR)/gzc_finder_mutant_first_word_lowpower.sv
 	@mkdir -p $(FORMAL_DIR)
 	@export FORMAL_DIR=$(FORMAL_DIR); \
 	failed=0; \
