@@ -23,14 +23,19 @@ include lowpower/lowpower.mk
 # checks and proofs run one at a time beside it. The checks on the placed
 # design follow, longest first, then xcheck-bad, since it shares build/xcheck
 # with xcheck.
+# Release 1.2's benches and flow run as a third group on cores 8 to 14
+# (lowpower-test). The patched sources are written once beforehand, since
+# every group reads them and writing them removes the old copy first.
 # macro-check reads the whole build, so it runs last.
 test: FLOW_CORES = 2
 test: TEST_FLOW_CPUS = 0-1
 test: TEST_BENCH_CPUS = 2-7
 test: TEST_BENCHES = bench saturation-bench
 test:
+	$(MAKE) --no-print-directory lowpower-src
 	status=0; \
-	taskset --cpu-list $(TEST_BENCH_CPUS) $(MAKE) --no-print-directory -j 1 $(TEST_BENCHES) & benches=$$!; \
+	$(MAKE) --no-print-directory -o saturation-src -o lowpower-src lowpower-test & lowpower=$$!; \
+	taskset --cpu-list $(TEST_BENCH_CPUS) $(MAKE) --no-print-directory -j 1 -o saturation-src $(TEST_BENCHES) & benches=$$!; \
 	taskset --cpu-list $(TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 \
 		model-test vectors-check macro-check-bad formal formal-bad & checks=$$!; \
 	taskset --cpu-list $(TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 FLOW_CORES=$(FLOW_CORES) flow-place && \
@@ -39,6 +44,7 @@ test:
 	taskset --cpu-list $(TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 -o flow-synth xcheck-bad || status=1; \
 	wait $$checks || status=1; \
 	wait $$benches || status=1; \
+	wait $$lowpower || status=1; \
 	exit $$status
 	$(MAKE) --no-print-directory macro-check
 	@echo "make test: every check passed"
@@ -111,20 +117,33 @@ signoff:
 	git clone --quiet --no-local . $(RELEASE_DIR)
 	$(MAKE) -C $(RELEASE_DIR) signoff-here FLOW_CORES=$(FLOW_CORES)
 
-# Build to GDS, repair the last timing misses as an ECO on the routed
-# database, then run every check on the ECO's result even when one fails.
-# Release 1.1's ECO then starts from that database, and both are signed off
-# side by side.
-signoff-here: flow-finish
+# Build release 1.0 to GDS and repair its last timing misses as an ECO on
+# the routed database, and release 1.1's ECO on that result. Release 1.2's
+# own layout is built beside them. Every check then runs on the three
+# layouts side by side, even when one fails. Release 1.2's frozen check
+# starts from release 1.1's database, so its sign-off waits for that ECO.
+signoff-here:
+	$(MAKE) -j2 signoff-layouts-released signoff-layout-lowpower FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) -k -j3 signoff-release signoff-saturation signoff-lowpower
+
+.PHONY: signoff-layouts-released signoff-layout-lowpower signoff-lowpower
+signoff-layouts-released:
+	$(MAKE) flow-finish FLOW_CORES=$(FLOW_CORES)
 	$(if $(filter eco,$(SIGNOFF_VARIANT)),$(MAKE) flow-eco ECO_SOURCE=$(FLOW_RESULTS) FLOW_CORES=$(FLOW_CORES))
-	$(MAKE) -k -j2 signoff-release signoff-saturation
+	$(MAKE) -j1 saturation-eco FLOW_CORES=$(FLOW_CORES)
+
+signoff-layout-lowpower:
+	$(MAKE) lowpower-finish FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) lowpower-eco FLOW_CORES=$(FLOW_CORES)
+
+signoff-lowpower:
+	$(MAKE) -j1 -k lowpower-signoff-checks
 
 .PHONY: signoff-release signoff-saturation
 signoff-release:
 	$(MAKE) -j1 -k signoff-checks
 
 signoff-saturation:
-	$(MAKE) -j1 saturation-eco FLOW_CORES=$(FLOW_CORES)
 	$(MAKE) -j1 -k saturation-signoff-checks
 
 signoff-checks: signoff-run current-check current-check-bad scan-shift scan-shift-bad xcheck floorplan-check macro-check views views-readback views-readback-bad

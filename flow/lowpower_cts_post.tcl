@@ -9,10 +9,11 @@ source [file join [file dirname [info script]] lowpower_cts_leaves.tcl]
 regroup_clock_leaves 8
 size_clock_leaves $::env(CLOCK_LEAF_SPAN)
 
-# Keep the ring's tree at release 1.1's 16x buffers
-# At 4x and 8x its registers are clocked 0.28 ns after release 1.1's
-# published arrival, and a trunk delay cannot make them earlier. The ring
-# runs at 20 MHz, so its tree's power is small.
+# Give the ring's ungated tree release 1.1's 16x buffers
+# The ring runs at 20 MHz, so its tree's power is small. The builder gives
+# the ring three levels more than in release 1.1, and its registers are still
+# clocked about 0.25 ns after release 1.1's published arrival, which a trunk
+# delay cannot take back.
 set large [[ord::get_db] findMaster sg13g2_buf_16]
 set ring_buffers 0
 set pending [list [[$block findBTerm ring_clk] getNet]]

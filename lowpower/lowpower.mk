@@ -99,12 +99,149 @@ lowpower-xcheck:
 # The benches and the flow run side by side, each on cores of its own.
 LP_TEST_FLOW_CPUS  ?= 8-9
 LP_TEST_BENCH_CPUS ?= 10-14
+# The sources are taken as written, since other groups read them meanwhile.
+LP_KEEP_SOURCES := -o saturation-src -o lowpower-src
 .PHONY: lowpower-test
 lowpower-test:
 	status=0; \
-	taskset --cpu-list $(LP_TEST_BENCH_CPUS) $(MAKE) --no-print-directory -j 1 LP_BENCH_JOBS=5 \
+	taskset --cpu-list $(LP_TEST_BENCH_CPUS) $(MAKE) --no-print-directory -j 1 $(LP_KEEP_SOURCES) LP_BENCH_JOBS=5 \
 		lowpower-bench lowpower-halves & benches=$$!; \
-	taskset --cpu-list $(LP_TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 FLOW_CORES=2 lowpower-place && \
+	taskset --cpu-list $(LP_TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 $(LP_KEEP_SOURCES) FLOW_CORES=2 lowpower-place && \
 	taskset --cpu-list $(LP_TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 -k lowpower-place-checks || status=1; \
 	wait $$benches || status=1; \
 	exit $$status
+
+# Repair the routed design's last misses and tune the clock trunk as an ECO
+LP_ECO         := lowpower_eco
+LP_ECO_RESULTS := build/flow/$(LP_ECO)/results
+.PHONY: lowpower-eco
+lowpower-eco:
+	mkdir -p $(LP_ECO_RESULTS)
+	cp $(LP_RESULTS)/6_final.odb $(LP_ECO_RESULTS)/5_eco_in.odb
+	cp $(LP_RESULTS)/6_final.sdc $(LP_ECO_RESULTS)/5_eco_in.sdc
+	cp $(LP_RESULTS)/1_2_yosys.v $(LP_ECO_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_ECO) FLOW_CONFIG=flow/lowpower.mk \
+		ECO_EDIT_TCL=$(CURDIR)/flow/lowpower_trunk_eco.tcl flow-eco-stage
+
+# Sign-off of release 1.2's layout, with the project's own checks
+LP_SIGNOFF_OUT := build/signoff/chehalis_gzc_lowpower
+LP_NETLIST     := $(LP_RESULTS)/1_2_yosys.v
+LP_PUBLISHED   := 2.781,1.799,1.256
+LP_VIEWS       := VIEWS_ODB=$(LP_ECO_RESULTS)/6_final.odb VIEWS_GDS=$(LP_ECO_RESULTS)/6_final.gds \
+	VIEWS_DIR=build/views_lowpower VIEWS_SIGNOFF=$(LP_SIGNOFF_OUT)
+
+.PHONY: lowpower-signoff-checks lowpower-signoff-run lowpower-clock-report lowpower-clock-check \
+	lowpower-clock-check-bad lowpower-current-check lowpower-current-check-bad lowpower-scan-shift \
+	lowpower-scan-shift-bad lowpower-xcheck-bad lowpower-floorplan-routed lowpower-floorplan-routed-bad \
+	lowpower-views lowpower-hold-report
+
+lowpower-signoff-checks: lowpower-signoff-run lowpower-clock-check lowpower-clock-check-bad \
+	lowpower-current-check lowpower-current-check-bad lowpower-scan-shift lowpower-scan-shift-bad \
+	lowpower-xcheck lowpower-xcheck-bad lowpower-floorplan-routed lowpower-floorplan-routed-bad \
+	lowpower-gate-check lowpower-gate-check-bad macro-check lowpower-views lowpower-hold-report
+
+lowpower-signoff-run:
+	$(SIGNOFF) run $(LP_CONFIG) --out $(LP_SIGNOFF_OUT)
+
+# Mean clock arrivals at each corner, one corner a session, on the sign-off extraction
+lowpower-clock-report:
+	mkdir -p $(LP_DIR)/clock
+	for corner in slow typ fast; do \
+	  spef=$$(ls $(LP_SIGNOFF_OUT)/parasitics/$${corner}_*.spef) || exit 1; \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(LP_ECO_RESULTS)/6_final.odb CLOCK_SPEF=$$spef \
+	    openroad -no_init -no_splash -threads 4 -exit flow/clock_mean_report.tcl > $(LP_DIR)/clock/$$corner.log 2>&1 \
+	    || { tail -5 $(LP_DIR)/clock/$$corner.log; exit 1; }; \
+	done
+	grep -h "^clock \|^sram" $(LP_DIR)/clock/slow.log $(LP_DIR)/clock/typ.log $(LP_DIR)/clock/fast.log
+
+# Hold the mean arrival of clk to release 1.1's published figures
+lowpower-clock-check: lowpower-clock-report
+	$(PYTHON) scripts/check_clock_mean.py $(LP_DIR)/clock/slow.log $(LP_DIR)/clock/typ.log \
+		$(LP_DIR)/clock/fast.log --published $(LP_PUBLISHED)
+
+# Show that the check fails against figures 0.1 ns later
+lowpower-clock-check-bad: lowpower-clock-report
+	@if $(PYTHON) scripts/check_clock_mean.py $(LP_DIR)/clock/slow.log $(LP_DIR)/clock/typ.log \
+	    $(LP_DIR)/clock/fast.log --published 2.881,1.899,1.356 > $(LP_DIR)/clock/bad.log; then \
+	  echo "lowpower-clock-check-bad: the check passed arrivals 0.1 ns early"; exit 1; \
+	elif grep -q "^check_clock_mean: FAIL$$" $(LP_DIR)/clock/bad.log; then \
+	  echo "lowpower-clock-check-bad: the check failed on arrivals 0.1 ns early, as it must"; \
+	else \
+	  echo "lowpower-clock-check-bad: the check stopped before its verdict"; exit 1; \
+	fi
+
+lowpower-current-check:
+	openroad -no_init -no_splash -exit -python scripts/check_current.py \
+		$(LP_SIGNOFF_OUT)/ir $(LP_ECO_RESULTS)/6_final.odb
+
+lowpower-current-check-bad:
+	$(PYTHON) tests/cases/current_density/overload.py $(LP_SIGNOFF_OUT)/ir build/lowpower_current_overload
+	@if openroad -no_init -no_splash -exit -python scripts/check_current.py \
+		build/lowpower_current_overload $(LP_ECO_RESULTS)/6_final.odb > build/lowpower_current_overload.log; then \
+	  echo "lowpower-current-check-bad: the check passed an overloaded grid"; exit 1; \
+	else \
+	  tail -3 build/lowpower_current_overload.log; \
+	  echo "lowpower-current-check-bad: the check failed on the overloaded grid, as it must"; \
+	fi
+
+# Shift through every chain of the signed-off layout
+lowpower-scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(LP_ECO_RESULTS)/6_final.odb build/scan/lowpower
+
+lowpower-scan-shift-bad:
+	mkdir -p build/scan
+	GOOD_ODB=$(LP_ECO_RESULTS)/6_final.odb BAD_ODB=build/scan/lowpower_broken_chain.odb \
+		openroad -no_init -no_splash -threads 4 -exit tests/cases/broken_chain/skip_stage.tcl
+	@$(PYTHON) scripts/scan_shift.py build/scan/lowpower_broken_chain.odb build/scan/lowpower_broken \
+		| tee build/scan/lowpower_broken_chain.log
+	@if grep -q "^scan_shift: FAIL, chain 3, total length" build/scan/lowpower_broken_chain.log; then \
+	  echo "lowpower-scan-shift-bad: the check failed on chain 3, as it must"; \
+	else \
+	  echo "lowpower-scan-shift-bad: the check did not fail on the skipped stage"; exit 1; \
+	fi
+
+# Four-state reset check with unknown resets and with one flop left without reset
+lowpower-xcheck-bad:
+	@if XCHECK_OUT=build/xcheck_lowpower scripts/xcheck.sh $(LP_NETLIST) +skip_reset \
+	    > build/lowpower-xcheck-bad.log; then \
+	  echo "lowpower-xcheck-bad: the check passed with unknown resets"; exit 1; \
+	else \
+	  grep -q '^xcheck: FAIL$$' build/lowpower-xcheck-bad.log || { echo "lowpower-xcheck-bad: the check stopped before its verdict"; exit 1; }; \
+	  echo "lowpower-xcheck-bad: the check failed with unknown resets, as it must"; \
+	fi
+	mkdir -p build/xcheck
+	awk -v flop='$(UNRESET_FLOP)' -f tests/cases/unreset_flop/remove_reset.awk $(LP_NETLIST) \
+		> build/xcheck/lowpower_unreset.v
+	@if XCHECK_OUT=build/xcheck_lowpower scripts/xcheck.sh build/xcheck/lowpower_unreset.v \
+	    > build/lowpower-xcheck-unreset.log; then \
+	  echo "lowpower-xcheck-bad: the check passed a flop without reset"; exit 1; \
+	else \
+	  grep -q '^xcheck: FAIL$$' build/lowpower-xcheck-unreset.log || { echo "lowpower-xcheck-bad: the check stopped before its verdict"; exit 1; }; \
+	  echo "lowpower-xcheck-bad: the check failed on a flop without reset, as it must"; \
+	fi
+
+# Hold the routed layout to the floorplan and scan targets
+lowpower-floorplan-routed:
+	openroad -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
+		$(LP_ECO_RESULTS)/6_final.odb flow/config.mk --routed
+
+lowpower-floorplan-routed-bad:
+	GOOD_ODB=$(LP_ECO_RESULTS)/6_final.odb BAD_ODB=$(LP_DIR)/keepout_wire.odb \
+		openroad -no_init -no_splash -exit tests/cases/keepout_wire/add_wire.tcl
+	@if openroad -no_splash -threads 4 -exit -python scripts/check_floorplan.py \
+		$(LP_DIR)/keepout_wire.odb flow/config.mk --routed > $(LP_DIR)/keepout_wire.log 2>&1; then \
+	  echo "lowpower-floorplan-routed-bad: the check passed a wire in the keep-out"; exit 1; \
+	elif grep -q "^check keep-out free of Metal1 to Metal5: FAIL keepout_wire routed wire" $(LP_DIR)/keepout_wire.log; then \
+	  echo "lowpower-floorplan-routed-bad: the check failed on the wire in the keep-out, as it must"; \
+	else \
+	  echo "lowpower-floorplan-routed-bad: the check failed without naming the wire, see $(LP_DIR)/keepout_wire.log"; exit 1; \
+	fi
+
+# Hand-off views of the layout and their read-backs
+lowpower-views:
+	$(MAKE) --no-print-directory views views-readback views-readback-bad $(LP_VIEWS)
+
+# Hold buffers by the pins they delay
+lowpower-hold-report:
+	HOLD_ODB=$(LP_ECO_RESULTS)/6_final.odb openroad -no_init -no_splash -exit flow/hold_report.tcl \
+		| tee $(LP_DIR)/hold_report.txt

@@ -8,11 +8,11 @@ name = "chehalis_gzc_lowpower"
 [vars]
 release = "build/flow/saturation/results"
 
-# Release 1.2's synthesis and layout
+# Release 1.2's synthesis and its layout after the ECO stage
 [files]
 synth = "build/flow/lowpower/results/1_2_yosys.v"
-odb = "build/flow/lowpower/results/6_final.odb"
-gds = "build/flow/lowpower/results/6_final.gds"
+odb = "build/flow/lowpower_eco/results/6_final.odb"
+gds = "build/flow/lowpower_eco/results/6_final.gds"
 
 # What the new layout keeps from release 1.1
 [frozen]
