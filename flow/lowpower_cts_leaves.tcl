@@ -26,6 +26,35 @@ proc leaf_registers {inst} {
   return $registers
 }
 
+# Split registers into a number of compact groups
+# Each split cuts the longer side of the group's box, in proportion to the
+# groups that each side gets.
+proc bisect_registers {registers groups} {
+  if {$groups <= 1} {
+    return [list $registers]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $registers {
+    lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set low_groups [expr {$groups / 2}]
+  set low_count [expr {int(round([llength $sorted] * double($low_groups) / $groups))}]
+  return [concat [bisect_registers [lrange $sorted 0 [expr {$low_count - 1}]] $low_groups] \
+    [bisect_registers [lrange $sorted $low_count end] [expr {$groups - $low_groups}]]]
+}
+
 proc regroup_clock_leaves {fanout_limit} {
   set block [ord::get_db_block]
   set plans {}
@@ -61,28 +90,14 @@ proc regroup_clock_leaves {fanout_limit} {
   set removed 0
   foreach plan $plans {
     lassign $plan leaves registers groups
-    set xs {}
-    set ys {}
-    foreach iterm $registers {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
-    set keyed {}
-    foreach iterm $registers {
-      lappend keyed [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
-    }
-    set keyed [lsort -integer -index 0 $keyed]
-    set size [expr {int(ceil([llength $keyed] / double($groups)))}]
+    set parts [bisect_registers $registers $groups]
     for {set group 0} {$group < $groups} {incr group} {
       set leaf [lindex $leaves $group]
       set leaf_net [[$leaf findITerm X] getNet]
-      set members [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set members [lindex $parts $group]
       set sum_x 0
       set sum_y 0
-      foreach item $members {
-        set iterm [lindex $item 1]
+      foreach iterm $members {
         lassign [[$iterm getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
@@ -102,15 +117,17 @@ proc regroup_clock_leaves {fanout_limit} {
 }
 
 # Size each leaf buffer by its load
-# A leaf that drives registers alone takes a 4x buffer, and an 8x one only
-# where its registers span more than the limit.
+# A leaf that drives registers alone takes a 4x buffer, and an 8x one where
+# its registers span more than the limit.
 proc size_clock_leaves {span_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set small [[ord::get_db] findMaster sg13g2_buf_4]
-  set resized 0
+  set large [[ord::get_db] findMaster sg13g2_buf_8]
+  set smaller 0
+  set larger 0
   foreach inst [$block getInsts] {
-    if {![regexp {^clkbuf_} [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    if {![regexp {^clkbuf_} [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_buf_4 sg13g2_buf_8}} {
       continue
     }
     set registers [leaf_registers $inst]
@@ -126,10 +143,13 @@ proc size_clock_leaves {span_limit} {
       lappend ys $y
     }
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    if {$span <= $span_limit} {
+    if {$span <= $span_limit && [$inst getMaster] ne $small} {
       $inst swapMaster $small
-      incr resized
+      incr smaller
+    } elseif {$span > $span_limit && [$inst getMaster] ne $large} {
+      $inst swapMaster $large
+      incr larger
     }
   }
-  puts "Sized clock leaves: $resized leaf buffers take sg13g2_buf_4"
+  puts "Sized clock leaves: $smaller leaf buffers take sg13g2_buf_4, $larger take sg13g2_buf_8"
 }

@@ -1,10 +1,12 @@
 # Chehalis-GZC release 1.2 trunk delay on the extracted layout
 
-# Swap trunk cells to release 1.1's published mean arrival
+# Tune the trunk to release 1.1's published mean arrival
 # The trunk was sized on the placement estimate. On the extracted wires
-# each step tries every trunk cell in every candidate master and keeps the
-# swap that brings the mean arrival nearest the targets at the slow and fast
-# corners, until no swap does better.
+# each step tries every trunk cell in every candidate master, and one more
+# cell of each at the chain's end, and keeps the change that brings the mean
+# arrival nearest the targets at the slow and fast corners, until none does
+# better. The tree's cells slow down more from the fast to the slow corner
+# than release 1.1's did, so the two corners can rarely both be met.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set trunk_targets [dict create slow 2.781 fast 1.256]
@@ -30,7 +32,40 @@ if {![llength $trunk_cells]} {
 set error [trunk_error $trunk_targets]
 puts [format "ECO trunk: %d cells, mean %.3f / %.3f ns at slow / fast, %.3f ns from the targets" \
   [llength $trunk_cells] [mean_clock_arrival clk slow] [mean_clock_arrival clk fast] $error]
-for {set step 0} {$step < 6 && $error > 0.010} {incr step} {
+# Add a cell at the chain's end, ahead of the loads
+proc trunk_append {cells master_name} {
+  set block [ord::get_db_block]
+  set last [lindex $cells end]
+  set net [[$last findITerm X] getNet]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clk_trunk_[llength $cells]]
+  lassign [$last getLocation] x y
+  $inst setLocation [expr {$x + [[$last getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block clk_trunk_[llength $cells]_net]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+proc trunk_unappend {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+for {set step 0} {$step < 8 && $error > 0.010} {incr step} {
   set best ""
   foreach inst $trunk_cells {
     set original [$inst getMaster]
@@ -42,16 +77,32 @@ for {set step 0} {$step < 6 && $error > 0.010} {incr step} {
       set trial [trunk_error $trunk_targets]
       if {$trial < $error - 0.002} {
         set error $trial
-        set best [list $inst $name]
+        set best [list swap $inst $name]
       }
       $inst swapMaster $original
+    }
+  }
+  if {[llength $trunk_cells] < 12} {
+    foreach name $trunk_masters {
+      set added [trunk_append $trunk_cells $name]
+      set trial [trunk_error $trunk_targets]
+      trunk_unappend $added
+      if {$trial < $error - 0.002} {
+        set error $trial
+        set best [list append "" $name]
+      }
     }
   }
   if {$best eq ""} {
     break
   }
-  lassign $best inst name
-  $inst swapMaster [[ord::get_db] findMaster $name]
-  puts [format "ECO trunk: %s takes %s, mean %.3f / %.3f ns, %.3f ns from the targets" [$inst getName] $name \
+  lassign $best move inst name
+  if {$move eq "swap"} {
+    $inst swapMaster [[ord::get_db] findMaster $name]
+  } else {
+    set inst [trunk_append $trunk_cells $name]
+    lappend trunk_cells $inst
+  }
+  puts [format "ECO trunk: %s %s with %s, mean %.3f / %.3f ns, %.3f ns from the targets" $move [$inst getName] $name \
     [mean_clock_arrival clk slow] [mean_clock_arrival clk fast] $error]
 }
