@@ -24,11 +24,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Run a variant's own edits ahead of the repair
-if {[info exists ::env(ECO_EDIT_TCL)] && $::env(ECO_EDIT_TCL) ne ""} {
-  source $::env(ECO_EDIT_TCL)
-}
-
 # Buffer far clock sinks
 # A register far from its leaf buffer sees the clock slew limit at the
 # typical corner (154.65 ps at 1,083 um from a buf_16 in run release3). Each

@@ -113,7 +113,7 @@ lowpower-test:
 	wait $$benches || status=1; \
 	exit $$status
 
-# Repair the routed design's last misses and tune the clock trunk as an ECO
+# Repair the routed design's last misses as an ECO, as release 1.0 does
 LP_ECO         := lowpower_eco
 LP_ECO_RESULTS := build/flow/$(LP_ECO)/results
 .PHONY: lowpower-eco
@@ -122,8 +122,7 @@ lowpower-eco:
 	cp $(LP_RESULTS)/6_final.odb $(LP_ECO_RESULTS)/5_eco_in.odb
 	cp $(LP_RESULTS)/6_final.sdc $(LP_ECO_RESULTS)/5_eco_in.sdc
 	cp $(LP_RESULTS)/1_2_yosys.v $(LP_ECO_RESULTS)/1_2_yosys.v
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_ECO) FLOW_CONFIG=flow/lowpower.mk \
-		ECO_EDIT_TCL=$(CURDIR)/flow/lowpower_trunk_eco.tcl flow-eco-stage
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_ECO) FLOW_CONFIG=flow/lowpower.mk flow-eco-stage
 
 # Sign-off of release 1.2's layout, with the project's own checks
 LP_SIGNOFF_OUT := build/signoff/chehalis_gzc_lowpower
