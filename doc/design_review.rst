@@ -238,6 +238,86 @@ saturation-bench``), and the layout runs are those of the ECO
        ``signoff/chehalis_gzc_saturation.toml`` includes them.
      - the sign-off ``lock`` check of ``chehalis_gzc_saturation``
 
+Release 1.2
+-----------
+
+The plan for release 1.2, a new layout of release 1.1's function with
+half-word SRAM enables and clock gates of its own for each configuration
+copy, was reviewed against the specification, the released RTL and the run
+records. The half-word runs belong to release 1.2's extra testbench
+(``make lowpower-halves``), the proofs to ``make formal``
+(``tests/formal/README.rst``), and the layout runs to ``runs/lowpower.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The last hit of a pass to bin 0 of a valid word reads only the lower
+       macro, so the upper half of ``read_data_q`` is whatever that macro
+       put out last. Forwarding the whole write register sends another
+       pixel's bins 2 and 3 to the finder, and the four-bin saturation
+       compare can flag a stale 65535.
+     - serious
+     - The write register carries a mask of the halves it knows. Forwarding
+       to the update and to the readout takes only those halves, and the
+       saturation compare tests only the written halves.
+     - ``test=last_hit_readout`` and ``test=saturated_halves`` of the
+       half-word testbench, the proof ``bank_halves``, and the planted
+       fault ``whole_word_forward``, which every run of release 1.1's
+       testbench and three runs of the half-word testbench fail
+   * - P2
+     - Hit A to an upper bin of a fresh word writes both halves three cycles
+       later. Hit B to a lower bin of the same word, two cycles after A,
+       still finds the valid bit clear and writes zeros over A's count.
+     - serious
+     - A write about to load for the same address counts as valid, so B
+       reads its half, and forwarding is keyed on the halves that the
+       write register knows (both, after a first write).
+     - ``test=fresh_pairs`` and ``test=merged_halves``, the proof
+       ``bank_halves``, and the planted faults ``forward_hit_half`` and
+       ``fresh_write_one_half``
+   * - P3
+     - A shorter clock tree moves the mean register arrival, which the
+       integration notes tell the die to clock its front end and DSP
+       registers by, and breaks the port timing at the die while the
+       block's own sign-off still passes.
+     - serious
+     - A delay on the trunk at the ``clk`` port, above the first branch,
+       brings the mean arrival to release 1.1's published figures. The flow
+       sizes it on the placement estimate. The smaller tree's delay grows
+       more from the fast to the slow corner than release 1.1's, so a trunk
+       of buffers meets one corner at a time and the item stays open
+       (``runs/lowpower.rst``).
+     - ``make lowpower-clock-check`` (mean arrival at the slow, typical
+       and fast corners within 50 ps of 2.781, 1.799 and 1.256 ns), with
+       its bad input
+   * - P4
+     - Clock taps of the SRAMs at the mean arrival put about 430 address,
+       data and mask nets 0.55 ns short of the macros' input hold at the
+       slow corner.
+     - serious
+     - The SRAM taps stay 0.4 to 0.6 ns ahead of the mean arrival, and the
+       hold buffers are counted by the pins they delay.
+     - the clock report's SRAM rows, hold at every corner in the sign-off
+       run, and ``make lowpower-hold-report``
+   * - P5
+     - Lane copy gates that open on ``current_load || next_load`` leave a
+       register enable under them, so synthesis nests a second gate behind
+       each, and lane 1's copy also feeds the formatter in the middle of
+       the die.
+     - serious
+     - Each copy is clocked by a gate whose enable is exactly its load
+       term, the next-frame copy by one of its own, and the formatter has a
+       copy of its own.
+     - ``make lowpower-gate-check`` on the synthesized netlist (no gate
+       behind a configuration copy's gate), with its bad input
+
 Status
 ------
 

@@ -169,3 +169,26 @@ dict for {clock targets} $published {
 
 # Finish as release 1.0 does: split, SRAM taps, timing repair
 source [file join [file dirname [info script]] cts_post.tcl]
+
+# Take out rebuffer chains that the last repair strung again
+# On run lp2 the repair after the first removal strung 37 buffers on an SRAM
+# enable path, 4.2 ns of it. Each chain found is removed and the design is
+# repaired by sizing alone, so no new chain can form.
+for {set round 0} {$round < 3} {incr round} {
+  set chains [rebuffer_chains]
+  puts "Rebuffer chains after repair: [llength $chains] cells"
+  if {![llength $chains]} {
+    break
+  }
+  remove_buffers {*}$chains
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_buffering
+  repair_timing_helper -hold
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+}
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_tns

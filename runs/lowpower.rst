@@ -1,0 +1,278 @@
+Release 1.2: runs lpcts_a to lpcts_j and lp1, a low-power layout
+=================================================================
+
+Release 1.2 is a new layout of release 1.1's function. Run ``release7``
+signed release 1.1 off at 66.8 mW at the typical corner on the workload,
+26.1 mW of it in the clock network and 23.3 mW in the ten SRAMs, with a
+routed cell area of 1.281 mm2. Its clock tree was 3,264 ``sg13g2_buf_16``
+cells on clock nets and 662 dummy loads, and 3,001 hold buffers went in
+after it. This record covers the clock tree experiments on release 1.2's
+placement and the development run ``lp1`` through the ECO stage. Every run
+is made from the RTL of ``make lowpower-src`` with the variant's settings in
+``flow/lowpower.mk`` at 8 threads, and the experiments at 4.
+
+Sources and placement
+---------------------
+
+Release 1.2's RTL patch (``lowpower/rtl.patch``) gives each histogram bank
+half-word SRAM enables and the frame sequencer one clock gate per
+configuration copy. Synthesis gives 212 clock gates, of which 16 sit behind
+another gate, all inside the descriptor generators as in release 1.1, and
+none behind a configuration copy's gate (``make lowpower-gate-check``;
+release 1.1's netlist has two behind ``u_frame_seq.u_copy_gate``). The
+placed design has 57,614 cells and 1.097 mm2 of cell area, 58.0% of the
+free rows (``make cell-area``).
+
+Clock tree experiments
+----------------------
+
+Each experiment is ``make lowpower-cts-probe LP_PROBE=lpcts_X
+CTS_ARGS="..."`` on the same placement: the clock tree step alone, with the
+SRAM clock pins taken off as in the flow, and ``flow/lowpower_cts_probe.tcl``
+in place of the repair that follows the tree. It prints the tree report of
+``flow/clock_tree_report.tcl`` and counts the cells on clock nets. Every run
+has ``-sink_clustering_enable -repair_clock_nets -distance_between_buffers
+200 -sink_clustering_size 8``, and the diameter is 60 um unless the table
+gives another. Arrivals are the placement estimate at the slow corner,
+which reads clock paths about 10% longer than the sign-off extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Buffers (root, tree, leaf)
+     - Other settings
+     - Clock buffers
+     - Buffer and gate area (um2)
+     - Mean arrival (ns)
+     - Register arrivals (ns)
+   * - ``lpcts_a``
+     - 16x, chosen from 2x to 16x, 4x
+     - no dummy loads
+     - 3,134
+     - 134,848
+     - 2.540
+     - 2.158 to 2.818
+   * - ``lpcts_b``
+     - 16x, 8x, 4x
+     - no dummy loads
+     - 3,135
+     - 118,433
+     - 2.605
+     - 2.274 to 2.813
+   * - ``lpcts_c``
+     - 8x, 4x, 2x
+     - no dummy loads
+     - 3,193
+     - 68,499
+     - 3.318
+     - 2.770 to 3.670
+   * - ``lpcts_d``
+     - 8x, 8x, 4x
+     - no dummy loads
+     - 3,132
+     - 76,363
+     - 2.579
+     - 2.227 to 2.766
+   * - ``lpcts_e``
+     - 8x, 8x, 4x
+     - diameter 150 um
+     - 3,023
+     - 74,463
+     - 2.602
+     - 2.299 to 2.846
+   * - ``lpcts_f``
+     - 8x, 8x, 4x
+     - diameter 100 um, ``-balance_levels``
+     - 3,054
+     - 75,013
+     - 2.611
+     - 2.311 to 2.858
+   * - ``lpcts_g``
+     - 4x, 8x, 4x
+     - diameter 100 um
+     - 3,041
+     - 56,988
+     - 2.908
+     - 2.499 to 3.423
+   * - ``lpcts_h``
+     - 2x, 8x, 4x
+     - diameter 100 um
+     - 3,114
+     - 47,020
+     - 3.334
+     - 2.710 to 3.960
+   * - ``lpcts_j``
+     - 8x, 8x, 4x
+     - sink clustering size 16, diameter 120 um
+     - 3,038
+     - 74,762
+     - 2.603
+     - 2.282 to 2.858
+
+The builder gives every clock gate's own tree the root buffer, at every
+level, and keeps the tree buffer for the tree above the gates and the leaf
+buffer for the leaves of the ungated registers. The stock choice was 16x
+everywhere. A 4x or 2x root buffer makes the gated trees slower and spreads
+the registers' arrivals to 0.9 and 1.25 ns (``lpcts_g``, ``lpcts_h``), and
+a 4x tree buffer lengthens the tree by 0.7 ns (``lpcts_c``). ``lpcts_d``,
+8x on the root and tree and 4x at the leaves, keeps ``lpcts_b``'s spread at
+65% of its area. A larger cluster diameter changes only the leaves of the
+ungated registers, and a cluster size of 16 is ignored (``lpcts_i``, not in
+the table, is ``lpcts_d`` with a size of 16 and came out identical).
+
+The count stays about 3,100 in every run. The gated trees stop splitting at
+about four registers a leaf, half the fanout limit of 8. In ``lpcts_d``,
+1,373 of the 2,408 leaves drive four registers:
+
+.. code-block:: text
+
+   [INFO CTS-0027] Generating H-Tree topology for net u_lane3.u_bank_ctrl.g_valid\[7\].u_valid_gate.gated_clk.
+   [INFO CTS-0028]  Total number of sinks: 32.
+    Level 1  Sinks per sub-region: 16
+    Level 2  Sinks per sub-region: 8
+    Level 3  Sinks per sub-region: 4
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 8.
+
+The flow therefore takes ``lpcts_d``'s settings and then regroups the
+leaves (``flow/lowpower_cts_leaves.tcl``). Where every load of a buffer is
+a leaf, its registers are split by position into groups of up to 8, each
+leaf that is kept moves to its group's centre, and the others are removed.
+On ``lpcts_d``'s tree this took out 743 leaves under 353 parents, and
+sizing each leaf whose registers span 200 um or less to 4x left 2,388
+buffers and 45,000 um2 of buffer area. The register arrivals were 2.227 to
+2.823 ns, against 2.227 to 2.766 ns before.
+
+The tree report also names the gates with the longest insertion behind
+them. The frame sequencer's copy gates are now one per lane, with 44
+registers each, and the longest of them has 0.91 ns behind it, about as much
+as the 319-register gates that synthesis inferred in the result formatter
+and the finders' 129-register head and spare gates (0.87 to 0.92 ns). No
+gate is nested behind another on that branch any more. The ungated
+registers still get a chain of seven delay buffers at the root of their
+tree, since the builder balances them to the gated trees.
+
+Run lp1
+-------
+
+Run ``lp1`` takes the RTL of commit ``224617e`` through the flow with the
+settings above, up to the final report (its database was later kept as
+``build/flow/lp1``). At the clock tree stage the trunk at the ``clk`` port
+got five 8x buffers, from the placement estimate scaled by 0.903:
+
+.. code-block:: text
+
+   Trunk clk: mean 2.590 / 1.155 ns at slow / fast, 0.490 / 0.236 ns to add
+     sg13g2_buf_8 adds 0.091 / 0.039 ns
+     sg13g2_dlygate4sd3_1 adds 0.611 / 0.262 ns
+   Trunk clk: 0 delay cells and 5 buffers, mean 3.038 / 1.344 ns, target 3.080 / 1.391 ns
+
+The SRAM taps came 0.50 to 0.62 ns ahead of the mean arrival at the slow
+corner. Timing repair after the tree put in 1,683 hold buffers.
+``flow/hold_report.tcl`` counts the pins behind them: 1,216 scan data
+inputs, 181 functional data inputs, 25 SRAM inputs, and the rest on port
+and repair buffers ahead of registers. Most hold repair is thus on the scan
+paths between neighbouring flops of a chain that sit under different
+leaves, at the flow's hold margin of 0.1 ns, and the SRAM taps cost almost
+none. Global routing had no overflow (Metal2 63%, Metal3 64%), a setup
+slack of +0.24 ns and hold of +0.10 ns on the estimate, and added 300 hold
+buffers. Detailed routing took 29 minutes and ended with no violation.
+
+The sign-off command, ``--only power,ir,slack,clocks,electrical`` on a
+copy of the configuration that points at ``lp1``'s final database, gave
+(before any ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run ``release7``)
+     - ``lp1``
+   * - Power at the workload, typical (mW)
+     - 66.84
+     - 42.19
+   * - Clock network (mW)
+     - 26.1
+     - 11.39
+   * - SRAMs (mW)
+     - 23.3
+     - 13.39
+   * - Flops (mW)
+     - 13.5
+     - 13.39
+   * - Logic (mW)
+     - 3.8
+     - 4.02
+   * - Setup slack, worst corner (ns)
+     - +0.207
+     - +0.324
+   * - Hold slack, worst corner (ns)
+     - +0.031
+     - +0.044
+   * - Mean ``clk`` arrival, slow / typical / fast (ns)
+     - 2.783 / 1.801 / 1.257
+     - 2.817 / 1.746 / 1.156
+   * - Clock skew (ns)
+     - 0.66
+     - 0.66
+
+Two checks failed. One SRAM output (``u_lane0.u_bank.u_sram_lo``,
+``A_DOUT[3]``) drove 69.24 fF against 64 at the slow corner, which the ECO
+stage's capacitance buffers repair, and 14 register clock pins saw 167.55 ps
+of slew at the typical corner against 150. Their leaf, a 4x buffer, drove a
+register 326 um away from the others: the first regrouping sorted each
+parent's registers along one axis only, and the sizing left CTS's own 4x
+leaves alone whatever their span. The regrouping now bisects the longer side
+of each group's box in turn, and the sizing sets every leaf by its span in
+both directions.
+
+The mean arrival was 36 ps late at the slow corner and 53 and 100 ps early
+at the typical and fast corners. The new tree's delay grows 2.44 times from
+the fast to the slow corner, release 1.1's 2.21 times. Its cells are
+smaller and drive shorter wires, so cell delay, which grows more with the
+corner than wire delay, makes more of it. A trunk of buffers grows 2.3
+times, so no number of them meets both corners.
+
+The placed design filled 58.0% of the free rows, over the floorplan check's
+window of 52 +- 5%. Against release 1.0's placement it had 1,960 more logic
+gates, most of them a second 256-to-1 valid-bit lookup in each bank, on the
+hit's address at issue beside the one on the stage-1 address. Commit
+``7f71ee0`` looks the valid bit up once, at issue, counts the write about to
+load in it, and carries it to the update and the word stream, which is what
+the stage-1 lookup gave. The proof ``bank_halves`` shows the controller
+still equal to release 1.1's at its ports.
+
+Run lp2
+-------
+
+Run ``lp2`` (commit ``a086101``) takes the single valid-bit lookup and the
+bisected leaves. The placed design has 35,633 logic gates and 10,602 scan
+flops, 1.083 mm2, 57.3% of the free rows: 592 gates and 61 flops more than
+release 1.0, for the half-word masks, the formatter's copy and the enables.
+That is still 0.3 points over the floorplan check's window, which the check
+reports as a failure (see Open items). The clock tree step regrouped 764
+leaves under 384 parents and sized 893 leaves to 4x and 5 to 8x, and the
+trunk again took five 8x buffers.
+
+Global routing had no overflow but missed setup by 0.71 ns at lane 3's SRAM
+enables, on the estimate:
+
+.. code-block:: text
+
+   u_lane3.u_bank.u_sram_lo.u_macro/A_MEN (RM_IHPSG13_1P_256x32_c2_bm_bist)    9.26    9.96   -0.71 (VIOLATED)
+   u_lane3.u_bank.u_sram_hi.u_macro/A_MEN (RM_IHPSG13_1P_256x32_c2_bm_bist)    9.23    9.92   -0.68 (VIOLATED)
+   u_lane2.u_bank.u_sram_hi.u_macro/A_MEN (RM_IHPSG13_1P_256x32_c2_bm_bist)    9.26    8.96    0.30 (MET)
+
+The path runs from ``pass_index`` through 37 ``rebuffer`` cells in a row
+(4.2 ns) to the lookup and the enable. The repair after the tree's first
+chain removal strung them again, and the chain survived to routing. The
+lookup's address also waited for ``hit_issue``, which holds the merge
+compare. The run was stopped in detailed routing. Two fixes went into the
+next run: the address is picked by ``readout_go`` alone, since no hit issues
+during a readout (the proof and both testbenches pass on it), and the
+variant's clock tree hook removes chains again after the last repair and
+repairs by sizing alone, up to three rounds.
+
+Hold repair put in 1,984 buffers after the tree and 610 at global routing,
+against 1,683 and 300 in ``lp1``. The cell area at global routing was
+1.184 mm2 in both runs.

@@ -23,6 +23,41 @@ only in the ECO's 141 cells and their wires. The units' picture of release
 
 ## Status
 
+Release 1.2 is in development and not signed off. It is a new layout of
+release 1.1's function that takes back power and area: each histogram bank
+enables only the SRAM that holds a hit's bin, the frame sequencer clocks
+each configuration copy through a gate of its own, and the clock tree is
+built from smaller buffers without dummy loads. It keeps release 1.1's
+ports, pin shapes and order, outline, macro places, grid, clock periods,
+testbench and workload. Its RTL is release 1.1's with `lowpower/rtl.patch`
+on top (`make lowpower-src`), its flow is the variant in
+`flow/lowpower.mk`, and its sign-off configuration is
+`signoff/chehalis_gzc_lowpower.toml`, whose frozen table starts from
+release 1.1's signed-off database. `make signoff` builds and signs off
+releases 1.0, 1.1 and 1.2 side by side. The runs so far are in
+`runs/lowpower.rst`.
+
+On development run `lp1`, routed but before its ECO stage, the sign-off
+command gave 42.19 mW at the workload (goal at most 55), 11.39 mW in the
+clock network (goal at most 16) and 13.39 mW in the SRAMs, against release
+1.1's 66.84, 26.1 and 23.3 mW, with setup and hold met at every corner.
+Open items of release 1.2:
+
+- The mean `clk` arrival misses release 1.1's published figures by more
+  than 50 ps at the typical and fast corners (run `lp1`: 2.817, 1.746 and
+  1.156 ns against 2.781, 1.799 and 1.256 ns). The smaller tree's delay
+  grows 2.44 times from the fast to the slow corner against 2.21 times in
+  release 1.1, and a trunk of buffers, which grows about 2.3 times, meets
+  one corner at a time. `make lowpower-clock-check` fails on it.
+- The `ring_clk` registers are clocked about 0.15 to 0.25 ns after release
+  1.1's published ring arrival, from the ring tree's extra levels.
+- The placed design fills 57.3% of the free rows, 0.3 points over the
+  floorplan check's window of 52 +- 5% (`make lowpower-floorplan-check`
+  fails; CI leaves it out). The routed layout meets every other floorplan
+  target.
+- The clock network has about 2,400 buffers, over the planned 2,200, since
+  the tree builder splits gated trees down to four registers a leaf.
+
 Release 1.1 is commit `2084053`. It adds the `saturated_lanes` status field
 (bits 54:51, one flag per lane that is set when a histogram bin clipped at
 65535 in the frame that `frames` counted last) as an ECO on release 1.0's
@@ -208,10 +243,15 @@ This is the command that CI runs (`.ci/run`). It runs:
   `--seed 1`, since the default draw has no mutant in the new logic,
 - the proofs behind every surviving mutant that no port-level test can
   catch: the three of release 1.0's draw, mutant 107 of release 1.1's
-  default draw and mutants 1 and 7 of its seed-1 draw (`make formal`,
-  `tests/formal/README.rst`), and each proof once with a weakened property
-  or a wrong mutant, which must fail. The seed-1 draw's mutants 9 and 15
-  are caught by the bench,
+  default draw and mutants 1 and 7 of its seed-1 draw, and mutants 19, 27
+  and 95 of release 1.2's default draw on release 1.2's sources (`make
+  formal`, `tests/formal/README.rst`), and each proof once with a weakened
+  property or a wrong mutant, which must fail. The seed-1 draw's mutants 9
+  and 15 are caught by the bench,
+- the proof that release 1.2's bank controller with its two macros gives
+  the same bin values, readout words and handshakes as release 1.1's
+  (`bank_halves`, k-induction), and its weakened runs, among them the three
+  planted faults of release 1.2, each of which must fail,
 - the flow through placement with its checks (`make flow`), and the
   floorplan check on the placed design and on a bad copy with a macro in
   the keep-out,
@@ -221,10 +261,19 @@ This is the command that CI runs (`.ci/run`). It runs:
 - the four-state reset check in Icarus on the synthesized netlist, once
   with the resets left unknown and once with the reset of one control flop
   removed (`tests/cases/unreset_flop/`), both of which must fail,
+- for release 1.2 (`make lowpower-test`): `signoff run
+  signoff/chehalis_gzc_lowpower.toml --only
+  lock,design,bench,coverage,mutants` on release 1.2's RTL with release
+  1.1's bench, the half-word testbench of release 1.2 (`make
+  lowpower-halves`, `tests/lowpower/README.rst`), and release 1.2's flow
+  through placement with the nested clock gate check (and its bad input),
+  the floorplan and scan shift checks, `signoff run --early` and the
+  four-state reset check on its placed design and netlist,
 - the withdrawn-shape check over the sources and the whole build.
 
 The benches run on six cores beside the flow's checks on two, each group
-pinned with `taskset`, so `make test` needs eight cores
+pinned with `taskset`, and release 1.2's group on seven more (cores 8 to
+14), so `make test` needs fifteen cores
 (`runs/ci.rst`, section Run time of make test). A run of `.ci/run` with an
 empty HOME on a fresh clone of `933cfb0` with this layout took 921 s, where
 the same checks one after the other took 1,968 s, and on a fresh clone of
