@@ -409,6 +409,26 @@ the kit's deck is in the run record.
      - 1.281
      - -
      - ``2084053``, release 1.1 (release 1.0's half as run ``release5``)
+   * - ``lp1``
+     - final report; sign-off power, slack, clocks and electrical only
+     - +0.324
+     - 0
+     - +0.044
+     - 0
+     - 0 router markers
+     - 1.184
+     - 62.6%
+     - release 1.2, ``224617e``; clock slew and one SRAM output over
+   * - ``lp2``
+     - global route (stopped in detailed routing)
+     - -0.71 (estimate)
+     - -1.38
+     - +0.10
+     - 0
+     - -
+     - 1.184 at global routing
+     - 62.6% at global routing
+     - release 1.2, ``a086101``; 37-cell rebuffer chain on lane 3's SRAM enable
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Earlier versions of this table gave the flow's design area from the clock
@@ -486,3 +506,6 @@ Records:
   sign-off, split by kind of cell, and the cells of the release 1.1 ECO.
 - ``release7.rst``: ``make signoff`` on a clean clone of release 1.1, which
   rebuilt both layouts and passed, and the release bars on its ECO.
+- ``lowpower.rst``: release 1.2, a low-power layout of release 1.1's
+  function (clock tree experiments ``lpcts_a`` to ``lpcts_j``, runs
+  ``lp1`` to ``lp3``).
