@@ -304,7 +304,17 @@ checks (`make saturation-signoff-checks`: the new sinks' clock arrivals,
 grid current, scan shift with the ECO's chain lengths, the four-state check
 on the patched netlist, the floorplan check on the routed layout, the
 withdrawn-shape check, and the views in `build/views_saturation` with their
-read-backs). The two sign-off runs go side by side.
+read-backs). It also builds release 1.2 beside release 1.0, with its own
+flow variant (`make lowpower-finish`) and ECO stage (`make lowpower-eco`),
+and runs `signoff run signoff/chehalis_gzc_lowpower.toml` on that ECO's
+result with its own checks (`make lowpower-signoff-checks`: the mean clock
+arrival at the slow, typical and fast corners against release 1.1's
+published figures, grid current, scan shift, the four-state check, the
+floorplan check on the routed layout, the nested clock gate check, the
+withdrawn-shape check, the hold buffers by the pins they delay, and the
+views in `build/views_lowpower` with their read-backs). Release 1.2's
+frozen check starts from release 1.1's database, so the three sign-off runs
+start once release 1.1's ECO is done, and go side by side.
 `make views` writes the views of a routed run to `build/views`: GDS, LEF,
 Liberty and SPEF for the slow, fast and typical corners, the netlist with
 and without supply pins, and the SDC of the func and shift modes.
@@ -340,9 +350,10 @@ plan is in `doc/plan.rst` (section Release 1.1) and the run record in
 | `rtl/` | the design, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `eco/` | release 1.1: RTL, testbench and model patches, their design file, the cone extraction and the ECO's make targets |
+| `lowpower/` | release 1.2: its RTL patch on release 1.1's sources, its design file and make targets |
 | `model/` | reference model and vector generator |
 | `tests/` | vectors, benches and bad inputs for the project's own checks |
 | `flow/` | constraints by mode, ORFS settings, Tcl hooks, ECO and hand-off scripts |
-| `scripts/` | withdrawn-shape, floorplan, scan shift, current density and four-state checks |
+| `scripts/` | withdrawn-shape, floorplan, scan shift, current density, four-state, nested clock gate and clock arrival checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
