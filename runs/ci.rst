@@ -230,11 +230,23 @@ to release 1.1's bench and five proofs with their weakened runs, passed in
    make test: every check passed
    ci: make test passed in 880 s
 
+On a fresh clone of ``ac8c95d``, which adds release 1.2's group on cores
+8 to 14 (its bench, coverage and mutants at five jobs, the half-word
+testbench, its flow through placement on two threads and the checks on the
+placed design), the same command passed in 998 s, with release 1.2's
+development flow running on eight threads beside it:
+
+.. code-block:: text
+
+   lowpower-gate-check-bad: the check failed on the nested gate, as it must
+   make test: every check passed
+   ci: make test passed in 998 s
+
 What this leaves open
 ~~~~~~~~~~~~~~~~~~~~~
 
 The placement now runs on two threads where CI ran eight before, so the
 database that ``early`` and the scan shift judge differs from an eight-thread
 placement. Every check passed on it. The times depend on the machine's other
-load, which no run controlled. The layout assumes that cores 0 to 7 exist,
+load, which no run controlled. The layout assumes that cores 0 to 14 exist,
 and ``taskset`` fails the run on a machine with fewer.

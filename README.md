@@ -277,7 +277,8 @@ pinned with `taskset`, and release 1.2's group on seven more (cores 8 to
 (`runs/ci.rst`, section Run time of make test). A run of `.ci/run` with an
 empty HOME on a fresh clone of `933cfb0` with this layout took 921 s, where
 the same checks one after the other took 1,968 s, and on a fresh clone of
-`4104a00`, with the added bench phases and proofs, 880 s. `build/` may be a link to
+`4104a00`, with the added bench phases and proofs, 880 s, and on a fresh
+clone of `ac8c95d`, with release 1.2's group, 998 s. `build/` may be a link to
 a folder elsewhere. Every result is rebuilt from the committed files.
 
 ## Sign-off and hand-off
