@@ -72,6 +72,30 @@ field. A host that ignores them sees no other change. The hand-off views of
 the ECO layout are written by ``make saturation-views`` into
 ``build/views_saturation``, with the same names as release 1.0's.
 
+Release 1.2, in development
+---------------------------
+
+Release 1.2 is a new layout of release 1.1's function that draws less
+power and area. It is not signed off yet, and the figures below are from
+development runs (``runs/lowpower.rst``). It keeps release 1.1's ports,
+pins and their order, outline, macro places, supply grid, clock periods and
+status word, so the block drops into the same place on the die. Two things
+differ for you:
+
+- The mean ``clk`` register arrival, which you clock the front end and the
+  DSP registers by, was 2.817, 1.746 and 1.156 ns at the slow, typical and
+  fast corners in run ``lp1``, against release 1.1's 2.781, 1.799 and
+  1.256 ns. At the fast corner the block's outputs therefore change about
+  0.1 ns earlier than release 1.1's, which comes out of the hold margin at
+  the die. Check your hold at the fast corner before you take release 1.2.
+- ``ring_clk`` registers are clocked about 0.15 to 0.25 ns later than in
+  release 1.1, which the ring's 22 ns budgets absorb.
+
+Power at the workload in run ``lp1``, before its ECO stage, was 42.19 mW
+at the typical corner: 11.39 mW in the clock network, 13.39 mW in the ten
+SRAMs, 13.39 mW in the flops and 4.02 mW in logic, against 66.84 mW for
+release 1.1.
+
 Pins
 ----
 
