@@ -120,11 +120,14 @@ signoff:
 # Build release 1.0 to GDS and repair its last timing misses as an ECO on
 # the routed database, and release 1.1's ECO on that result. Release 1.2's
 # own layout is built beside them. Every check then runs on the three
-# layouts side by side, even when one fails. Release 1.2's frozen check
+# layouts side by side, even when one fails, and a layout that fails to
+# build does not stop the others' checks. Release 1.2's frozen check
 # starts from release 1.1's database, so its sign-off waits for that ECO.
 signoff-here:
-	$(MAKE) -j2 signoff-layouts-released signoff-layout-lowpower FLOW_CORES=$(FLOW_CORES)
-	$(MAKE) -k -j3 signoff-release signoff-saturation signoff-lowpower
+	status=0; \
+	$(MAKE) -k -j2 signoff-layouts-released signoff-layout-lowpower FLOW_CORES=$(FLOW_CORES) || status=1; \
+	$(MAKE) -k -j3 signoff-release signoff-saturation signoff-lowpower || status=1; \
+	exit $$status
 
 .PHONY: signoff-layouts-released signoff-layout-lowpower signoff-lowpower
 signoff-layouts-released:
