@@ -130,14 +130,17 @@ signoff-here:
 	exit $$status
 
 .PHONY: signoff-layouts-released signoff-layout-lowpower signoff-lowpower
+# Each flow runs serially inside (-j1): the flow's makefile names a stage's
+# side files as prerequisites without a rule, which a parallel make asks for
+# before the stage has written them.
 signoff-layouts-released:
-	$(MAKE) flow-finish FLOW_CORES=$(FLOW_CORES)
-	$(if $(filter eco,$(SIGNOFF_VARIANT)),$(MAKE) flow-eco ECO_SOURCE=$(FLOW_RESULTS) FLOW_CORES=$(FLOW_CORES))
+	$(MAKE) -j1 flow-finish FLOW_CORES=$(FLOW_CORES)
+	$(if $(filter eco,$(SIGNOFF_VARIANT)),$(MAKE) -j1 flow-eco ECO_SOURCE=$(FLOW_RESULTS) FLOW_CORES=$(FLOW_CORES))
 	$(MAKE) -j1 saturation-eco FLOW_CORES=$(FLOW_CORES)
 
 signoff-layout-lowpower:
-	$(MAKE) lowpower-finish FLOW_CORES=$(FLOW_CORES)
-	$(MAKE) lowpower-eco FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) -j1 lowpower-finish FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) -j1 lowpower-eco FLOW_CORES=$(FLOW_CORES)
 
 signoff-lowpower:
 	$(MAKE) -j1 -k lowpower-signoff-checks
