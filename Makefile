@@ -119,7 +119,8 @@ signoff:
 
 # Build release 1.0 to GDS and repair its last timing misses as an ECO on
 # the routed database, and release 1.1's ECO on that result. Release 1.2's
-# own layout is built beside them. Every check then runs on the three
+# own layout is built beside them, with its trunk ECO and its own timing
+# ECO on the routed database. Every check then runs on the three
 # layouts side by side, even when one fails, and a layout that fails to
 # build does not stop the others' checks. Release 1.2's frozen check
 # starts from release 1.1's database, so its sign-off waits for that ECO.
@@ -140,6 +141,7 @@ signoff-layouts-released:
 
 signoff-layout-lowpower:
 	$(MAKE) -j1 lowpower-finish FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) -j1 lowpower-trunk-eco FLOW_CORES=$(FLOW_CORES)
 	$(MAKE) -j1 lowpower-eco FLOW_CORES=$(FLOW_CORES)
 
 signoff-lowpower:

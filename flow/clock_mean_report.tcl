@@ -10,11 +10,25 @@ set libraries [dict create \
   slow [list ${cells}_slow_1p08V_125C.lib ${sram}_slow_1p08V_125C.lib] \
   typ [list ${cells}_typ_1p20V_25C.lib ${sram}_typ_1p20V_25C.lib] \
   fast [list ${cells}_fast_1p32V_m40C.lib ${sram}_fast_1p32V_m55C.lib]]
+define_corners $corner
 foreach library [dict get $libraries $corner] {
-  read_liberty $library
+  read_liberty -corner $corner $library
 }
 read_db $::env(CLOCK_ODB)
-read_spef $::env(CLOCK_SPEF)
+
+# Parasitics: a SPEF, or the flow's estimate at this corner
+# CLOCK_ESTIMATE is placement or global_routing, with the layer values of
+# flow/rc.tcl, as the flow's own stages read the tree.
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+} elseif {[info exists ::env(CLOCK_ESTIMATE)]} {
+  set ::env(CORNERS) $corner
+  source [file join [file dirname [info script]] rc.tcl]
+  estimate_parasitics -$::env(CLOCK_ESTIMATE)
+  puts "parasitics: $::env(CLOCK_ESTIMATE) estimate"
+} else {
+  error "set CLOCK_SPEF or CLOCK_ESTIMATE"
+}
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 set_propagated_clock [all_clocks]

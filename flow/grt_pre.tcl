@@ -64,3 +64,10 @@ puts "Placed $::diode_count diodes at SRAM pins"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# Clock nets on a layer range of their own, where a variant gives one
+if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_ROUTING_LAYERS)
+  puts "Clock nets route on $::env(CLOCK_ROUTING_LAYERS)"
+}

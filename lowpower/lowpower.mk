@@ -113,14 +113,57 @@ lowpower-test:
 	wait $$benches || status=1; \
 	exit $$status
 
+# Delay the clk trunk by wire, on the routed database (flow/lowpower_trunk_eco.tcl)
+# The flow's own trunk of 8x buffers at the port gives the timing repair the
+# right latency but grows with the corner as every cell does. This stage
+# puts one 16x buffer at TRUNK_POINTS in its place, about 1,100 um from the
+# port, so that the port's net and the buffer's own net to the first
+# branches run long on Metal2 and Metal3, whose delay grows less from the
+# fast to the slow corner. The place was chosen by runs lptrunk_a to
+# lptrunk_e on the routed database (runs/lowpower.rst).
+LP_TRUNK         ?= lowpower_trunk
+LP_TRUNK_FROM    ?= $(LP_RESULTS)
+LP_TRUNK_RESULTS  = build/flow/$(LP_TRUNK)/results
+TRUNK_CELLS      ?= sg13g2_buf_16
+TRUNK_POINTS     ?= 1221 506
+TRUNK_LAYERS     ?= Metal2-Metal3
+.PHONY: lowpower-trunk-eco lowpower-trunk-means
+lowpower-trunk-eco:
+	rm -rf build/flow/$(LP_TRUNK)
+	mkdir -p $(LP_TRUNK_RESULTS)
+	cp $(LP_TRUNK_FROM)/6_final.odb $(LP_TRUNK_RESULTS)/5_eco_in.odb
+	cp $(LP_TRUNK_FROM)/6_final.sdc $(LP_TRUNK_RESULTS)/5_eco_in.sdc
+	cp $(LP_TRUNK_FROM)/1_2_yosys.v $(LP_TRUNK_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_TRUNK) FLOW_CONFIG=flow/lowpower.mk \
+		TRUNK_CELLS="$(TRUNK_CELLS)" TRUNK_POINTS="$(TRUNK_POINTS)" TRUNK_LAYERS=$(TRUNK_LAYERS) \
+		orfs-run-step STEP_SCRIPT=$(CURDIR)/flow/lowpower_trunk_eco.tcl STEP_LOG=5_trunk_eco
+	test -s $(LP_TRUNK_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory lowpower-trunk-means LP_MEANS_ODB=$(LP_TRUNK_RESULTS)/6_1_fill.odb
+
+# Extract a routed database as sign-off does and report its mean arrivals
+LP_MEANS_ODB ?= $(LP_ECO_RESULTS)/6_final.odb
+lowpower-trunk-means:
+	mkdir -p $(dir $(LP_MEANS_ODB))spef
+	CORRELATE_ODB=$(LP_MEANS_ODB) CORRELATE_DIR=$(dir $(LP_MEANS_ODB))spef \
+		RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules \
+		openroad -no_init -no_splash -threads 4 -exit flow/correlate_extract.tcl \
+		> $(dir $(LP_MEANS_ODB))spef/extract.log 2>&1 || { tail -5 $(dir $(LP_MEANS_ODB))spef/extract.log; exit 1; }
+	@for corner in slow typ fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(LP_MEANS_ODB) CLOCK_SPEF=$(dir $(LP_MEANS_ODB))spef/$$corner.spef \
+	    openroad -no_init -no_splash -threads 4 -exit flow/clock_mean_report.tcl \
+	    > $(dir $(LP_MEANS_ODB))spef/clock_$$corner.log 2>&1 || { tail -5 $(dir $(LP_MEANS_ODB))spef/clock_$$corner.log; exit 1; }; \
+	  grep -h "^clock " $(dir $(LP_MEANS_ODB))spef/clock_$$corner.log; \
+	done
+
 # Repair the routed design's last misses as an ECO, as release 1.0 does
+# It starts from the trunk ECO's database.
 LP_ECO         := lowpower_eco
 LP_ECO_RESULTS := build/flow/$(LP_ECO)/results
 .PHONY: lowpower-eco
 lowpower-eco:
 	mkdir -p $(LP_ECO_RESULTS)
-	cp $(LP_RESULTS)/6_final.odb $(LP_ECO_RESULTS)/5_eco_in.odb
-	cp $(LP_RESULTS)/6_final.sdc $(LP_ECO_RESULTS)/5_eco_in.sdc
+	cp $(LP_TRUNK_RESULTS)/6_1_fill.odb $(LP_ECO_RESULTS)/5_eco_in.odb
+	cp $(LP_TRUNK_RESULTS)/6_1_fill.sdc $(LP_ECO_RESULTS)/5_eco_in.sdc
 	cp $(LP_RESULTS)/1_2_yosys.v $(LP_ECO_RESULTS)/1_2_yosys.v
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_ECO) FLOW_CONFIG=flow/lowpower.mk flow-eco-stage
 
@@ -257,3 +300,29 @@ lowpower-cts-probe:
 	cp $(LP_RESULTS)/3_place.odb $(LP_RESULTS)/3_place.sdc build/flow/$(LP_PROBE)/results/
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_PROBE) FLOW_CONFIG=flow/lowpower.mk FLOW_CORES=4 \
 		POST_CTS_TCL=$(CURDIR)/flow/lowpower_cts_probe.tcl orfs-stage ORFS_STAGE=do-cts
+
+# Try global routing settings on release 1.2's clock tree, with the mean
+# clock arrivals on the global-route estimate at each corner
+# Give the clock nets' layers as CLOCK_ROUTING_LAYERS and a folder as LP_PROBE.
+LP_PROBE_FROM ?= $(LP_RESULTS)
+.PHONY: lowpower-grt-probe lowpower-clock-estimate
+lowpower-grt-probe:
+	rm -rf build/flow/$(LP_PROBE)
+	mkdir -p build/flow/$(LP_PROBE)/results
+	cp $(LP_PROBE_FROM)/4_cts.odb $(LP_PROBE_FROM)/4_cts.sdc build/flow/$(LP_PROBE)/results/
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_PROBE) FLOW_CONFIG=flow/lowpower.mk FLOW_CORES=4 \
+		CLOCK_ROUTING_LAYERS=$(CLOCK_ROUTING_LAYERS) orfs-stage ORFS_STAGE=do-5_1_grt
+	$(MAKE) --no-print-directory lowpower-clock-estimate LP_ESTIMATE_ODB=build/flow/$(LP_PROBE)/results/5_1_grt.odb
+
+# Mean clock arrivals of a database on the flow's estimate, one corner a session
+LP_ESTIMATE_ODB ?= $(LP_RESULTS)/5_1_grt.odb
+LP_ESTIMATE     ?= global_routing
+lowpower-clock-estimate:
+	@for corner in slow typ fast; do \
+	  log=$(basename $(LP_ESTIMATE_ODB))_$(LP_ESTIMATE)_$$corner.log; \
+	  CLOCK_CORNER=$$corner CLOCK_ODB=$(LP_ESTIMATE_ODB) CLOCK_ESTIMATE=$(LP_ESTIMATE) \
+	    openroad -no_init -no_splash -threads 4 -exit flow/clock_mean_report.tcl > $$log 2>&1 \
+	    || { tail -5 $$log; exit 1; }; \
+	  grep -h "^clock " $$log; \
+	done
+
