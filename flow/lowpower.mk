@@ -6,6 +6,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Release 1.2's RTL is written by make lowpower-src.
 export VERILOG_FILES := $(addprefix $(REPO_DIR)/,$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REPO_DIR)/lowpower/design.json))
 
+# Pins
+# Every signal pin takes release 1.1's place, layer and size
+# (lowpower/pins.tcl, written by make lowpower-pins from release 1.1's
+# signed-off database), ahead of the pin placer, which then has none left.
+export PRE_IO_PLACEMENT_TCL := $(REPO_DIR)/lowpower/pins.tcl
+
 # Clock tree
 # Buffers are sized by load: 8x on the trunks and inside the gated trees, 4x
 # at the leaves, and no dummy loads. The leaves are then regrouped to the

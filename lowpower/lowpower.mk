@@ -326,3 +326,9 @@ lowpower-clock-estimate:
 	  grep -h "^clock " $$log; \
 	done
 
+
+# Write lowpower/pins.tcl from release 1.1's signed-off database
+.PHONY: lowpower-pins
+lowpower-pins:
+	PINS_ODB=build/flow/saturation/results/6_final.odb PINS_FILE=lowpower/pins.tcl \
+		openroad -no_init -no_splash -exit scripts/write_pins.tcl

@@ -276,3 +276,171 @@ repairs by sizing alone, up to three rounds.
 Hold repair put in 1,984 buffers after the tree and 610 at global routing,
 against 1,683 and 300 in ``lp1``. The cell area at global routing was
 1.184 mm2 in both runs.
+
+Run release8's release 1.2 layout
+---------------------------------
+
+Run ``release8`` is ``make signoff FLOW_CORES=8`` on a clean clone of
+``64c0e97`` (``runs/release8.rst``). Its release 1.2 half is the flow of
+the previous development run ``lp3``, whose database was lost with its
+machine: the single valid-bit lookup, the chain removal after the last
+repair and the bisected leaves. At the clock tree the trunk took four 8x
+buffers on the placement estimate (3.072 / 1.371 ns against a target of
+3.080 / 1.391 ns), timing repair put in 1,797 hold buffers, global routing
+added 353 and 5 more with no overflow, and detailed routing ended with no
+violation.
+
+The mean ``clk`` arrival of its routed database, extracted as the sign-off
+command extracts (``make lowpower-trunk-means``, which runs
+``flow/correlate_extract.tcl`` and ``flow/clock_mean_report.tcl`` one corner
+a session), was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Release 1.1, published (ns)
+     - ``release8``, release 1.2 (ns)
+     - Offset (ps)
+   * - slow
+     - 2.781
+     - 2.863
+     - +82
+   * - typical
+     - 1.799
+     - 1.777
+     - -22
+   * - fast
+     - 1.256
+     - 1.180
+     - -76
+
+The mean grows 2.43 times from the fast to the slow corner, release 1.1's
+2.21 times. The placement estimate of the same tree read 3.027, 1.938 and
+1.331 ns, and the global-route estimate 3.114, 1.969 and 1.332 ns: both
+read the fast corner 11 to 13% long and the slow corner 6 to 9% long, so no
+single estimate ratio sizes the trunk for both corners.
+
+Delay ratios of the kit's cells
+-------------------------------
+
+OpenSTA on chains of four cells of each kind, 100 ps input slew, 20 fF at
+the end, Liberty only (``sg13g2_stdcell`` slow 1.08 V 125 C against fast
+1.32 V -40 C), gives these ratios of slow to fast delay:
+
+.. code-block:: text
+
+   buf_8 2.15   buf_16 2.12   inv_4 2.08   inv_2 driving inv_16 2.00
+   inv_1 driving inv_16 2.07   buf_1 driving buf_16 2.23   dlygate4sd1 2.25
+   dlygate4sd3 2.28   nand2 2.25   nor2 2.28   mux2 2.33   or4 2.41
+
+Cells with wire on their outputs grow more, since sign-off scales the wires'
+capacitance by 1.12 at the slow corner and 0.88 at the fast one. A wire's
+own RC delay grows 1.27 times. No chain of cells therefore brings a tree
+that grows 2.43 times to one that grows 2.21 times at all three corners;
+wire delay can.
+
+Clock nets on the lower metals (runs lpgrt_m23, lpgrt_m24)
+----------------------------------------------------------
+
+``make lowpower-grt-probe`` reruns global routing on ``release8``'s clock
+tree with the clock nets held to Metal2 and Metal3 (``lpgrt_m23``) or
+Metal2 to Metal4 (``lpgrt_m24``), and reads the mean arrival on the
+global-route estimate. Both gave 3.114 / 1.970 / 1.334 ns, against
+3.114 / 1.969 / 1.332 ns with the stock layers: the tree's nets are short,
+and their layer does not move the mean. The layers were left as they are.
+
+Trunk ECO (runs lptrunk_a to lptrunk_e)
+---------------------------------------
+
+``flow/lowpower_trunk_eco.tcl`` works on the routed database: it removes
+the flow's trunk chain at the ``clk`` port, places one 16x buffer at a
+given point, connects the port's net to it and its output to the loads of
+the old chain (the root buffer of the gated tree in the middle of the die
+and the first delay buffer of the ungated registers near the port), routes
+the two nets again on Metal2 and Metal3, and extracts the result as
+sign-off does. The port sits at (621, 0) um and is driven by an 8x buffer
+in the SDC, so the port's net adds wire delay ahead of the buffer, and the
+buffer's own net adds more to the first branches. Each run starts from
+``release8``'s routed database at 4 threads (``lptrunk_a8`` at 8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Buffer at (um)
+     - Wire resistance, port / buffer net (ohm)
+     - Mean slow / typical / fast (ns)
+     - Offset (ps)
+   * - ``lptrunk_b``
+     - 917, 397
+     - 1,264 / 675
+     - 2.639 / 1.660 / 1.115
+     - -142 / -139 / -141
+   * - ``lptrunk_a``
+     - 1221, 506
+     - 1,625 / 1,204
+     - 2.794 / 1.777 / 1.207
+     - +13 / -22 / -49
+   * - ``lptrunk_c``
+     - 1311, 514
+     - 1,427 / 827
+     - 2.762 / 1.748 / 1.181
+     - -19 / -51 / -75
+   * - ``lptrunk_d``
+     - 1224, 590
+     - 1,901 / 1,341
+     - 2.847 / 1.829 / 1.249
+     - +66 / +30 / -7
+   * - ``lptrunk_e``
+     - 1209, 541
+     - 1,862 / 1,440
+     - 2.863 / 1.842 / 1.262
+     - +82 / +43 / +6
+   * - ``lptrunk_a8``
+     - 1221, 506
+     - 1,625 / 1,204
+     - 2.794 / 1.777 / 1.207
+     - +13 / -22 / -49
+
+The delay follows the wires' resistance more than the buffer's distance
+from the port: run ``lptrunk_c``'s buffer is 100 um further than
+``lptrunk_a``'s and its nets have less resistance, and ``lptrunk_e``'s is
+between ``lptrunk_a``'s and ``lptrunk_d``'s and has more than either.
+The layer limit reached global routing only in part: the buffer's own net
+ran 245 um on Metal4 in ``lptrunk_a``, 446 um in ``lptrunk_c``, 158 um in
+``lptrunk_d`` and 98 um in ``lptrunk_e`` (the routed wires read back by
+layer), and the more Metal4, the less delay. The change from ``lptrunk_a`` to
+``lptrunk_d`` grew 1.26 times from the fast to the slow corner, as wire
+delay should. Only ``lptrunk_a``'s point meets all
+three corners, with 1 ps to spare at the fast corner; ``lptrunk_a8``
+repeats it at 8 threads to the picosecond. The flow takes that point
+(``TRUNK_POINTS`` in ``lowpower/lowpower.mk``) as the stage
+``lowpower-trunk-eco`` between the routed flow and the timing ECO, and
+``make signoff`` runs it.
+
+The SRAM taps moved with the trunk: at the slow corner they are 0.459 to
+0.630 ns ahead of the mean after it, against 0.446 to 0.617 ns before. Lane
+1's lower SRAM is 0.030 ns past the plan's 0.6 ns (see Open items).
+
+Pins (found by run release8)
+----------------------------
+
+The ``frozen`` check of run ``release8``'s release 1.2 sign-off failed 2
+of its 4 items: the outline and the ports were release 1.1's, but 324 of
+the 333 signal pins were not in release 1.1's places, and so not in its
+order. The variant took release 1.0's pin constraints (``flow/pins.tcl``:
+sides and ranges), and the pin placer then chose each pin's slot from the
+placement, which release 1.2's netlist changes. Only the pins that
+``flow/pins.tcl`` pins down (``clk`` among them) stayed. No earlier
+development run had run the ``frozen`` check.
+
+The variant now places every signal pin at release 1.1's place, on its
+layer and at its size, before the pin placer runs, which then has none
+left to place. The commands are in ``lowpower/pins.tcl``, written by
+``make lowpower-pins`` (``scripts/write_pins.tcl``) from release 1.1's
+signed-off database of run ``release8``. On ``release8``'s release 1.2
+placement with those commands and the pin placer after them, every pin
+equals release 1.1's to the database unit. The placement that follows sees
+different pins, so run ``lp4`` builds the layout again from placement, and
+the trunk ECO's point has to be found again on it.
