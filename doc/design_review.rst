@@ -289,10 +289,15 @@ records. The half-word runs belong to release 1.2's extra testbench
        block's own sign-off still passes.
      - serious
      - A delay on the trunk at the ``clk`` port, above the first branch,
-       brings the mean arrival to release 1.1's published figures. The flow
-       sizes it on the placement estimate. The smaller tree's delay grows
-       more from the fast to the slow corner than release 1.1's, so a trunk
-       of buffers meets one corner at a time and the item stays open
+       brings the mean arrival to release 1.1's published figures. The
+       smaller tree's delay grows 2.43 times from the fast to the slow
+       corner against release 1.1's 2.21, and every cell of the kit 2.0 to
+       2.4 times, so a trunk of cells meets one corner at a time. The
+       trunk ECO on the routed database (``flow/lowpower_trunk_eco.tcl``)
+       delays it by wire instead, which grows 1.27 times: on run
+       ``release8``'s layout one 16x buffer 1,100 um from the port met all
+       three corners (run ``lptrunk_a``). The layout with release 1.1's
+       pins needs its own point, so the item stays open
        (``runs/lowpower.rst``).
      - ``make lowpower-clock-check`` (mean arrival at the slow, typical
        and fast corners within 50 ps of 2.781, 1.799 and 1.256 ns), with

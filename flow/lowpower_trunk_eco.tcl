@@ -20,6 +20,13 @@ if {[llength $points] != 2 * [llength $cells]} {
   error "TRUNK_POINTS needs an x and a y for each of the [llength $cells] cells of TRUNK_CELLS"
 }
 
+# Route the rerouted clock nets on the trunk's layers
+# Set before the incremental start (run lptrunk_f) or after it (runs
+# lptrunk_a to lptrunk_e), the limit gave the same wires.
+if {[info exists ::env(TRUNK_LAYERS)] && $::env(TRUNK_LAYERS) ne ""} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TRUNK_LAYERS)
+  puts "Trunk ECO: clock nets route on $::env(TRUNK_LAYERS)"
+}
 remove_fillers
 global_route -start_incremental
 
@@ -104,11 +111,6 @@ foreach net $new_nets {
   }
 }
 
-# Route the trunk on its own layers
-if {[info exists ::env(TRUNK_LAYERS)] && $::env(TRUNK_LAYERS) ne ""} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TRUNK_LAYERS)
-  puts "Trunk ECO: clock nets route on $::env(TRUNK_LAYERS)"
-}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
 set antenna_rounds 0

@@ -118,8 +118,8 @@ lowpower-test:
 # right latency but grows with the corner as every cell does. This stage
 # puts one 16x buffer at TRUNK_POINTS in its place, about 1,100 um from the
 # port, so that the port's net and the buffer's own net to the first
-# branches run long on Metal2 and Metal3, whose delay grows less from the
-# fast to the slow corner. The place was chosen by runs lptrunk_a to
+# branches run long, and wire delay grows less from the fast to the slow
+# corner than a cell's. The place was chosen by runs lptrunk_a to
 # lptrunk_e on the routed database (runs/lowpower.rst).
 LP_TRUNK         ?= lowpower_trunk
 LP_TRUNK_FROM    ?= $(LP_RESULTS)

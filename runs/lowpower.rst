@@ -358,7 +358,7 @@ the flow's trunk chain at the ``clk`` port, places one 16x buffer at a
 given point, connects the port's net to it and its output to the loads of
 the old chain (the root buffer of the gated tree in the middle of the die
 and the first delay buffer of the ungated registers near the port), routes
-the two nets again on Metal2 and Metal3, and extracts the result as
+the two nets again (clock nets limited to Metal2 and Metal3), and extracts the result as
 sign-off does. The port sits at (621, 0) um and is driven by an 8x buffer
 in the SDC, so the port's net adds wire delay ahead of the buffer, and the
 buffer's own net adds more to the first branches. Each run starts from
@@ -402,15 +402,21 @@ buffer's own net adds more to the first branches. Each run starts from
      - 1,625 / 1,204
      - 2.794 / 1.777 / 1.207
      - +13 / -22 / -49
+   * - ``lptrunk_f``
+     - 1221, 506
+     - 1,625 / 1,204
+     - 2.794 / 1.777 / 1.207
+     - +13 / -22 / -49
 
 The delay follows the wires' resistance more than the buffer's distance
 from the port: run ``lptrunk_c``'s buffer is 100 um further than
 ``lptrunk_a``'s and its nets have less resistance, and ``lptrunk_e``'s is
 between ``lptrunk_a``'s and ``lptrunk_d``'s and has more than either.
-The layer limit reached global routing only in part: the buffer's own net
-ran 245 um on Metal4 in ``lptrunk_a``, 446 um in ``lptrunk_c``, 158 um in
-``lptrunk_d`` and 98 um in ``lptrunk_e`` (the routed wires read back by
-layer), and the more Metal4, the less delay. The change from ``lptrunk_a`` to
+Run ``lptrunk_f`` repeats ``lptrunk_a`` with the layer limit set before
+the router's incremental start rather than after it, and routed the same
+wires to the same means: the limit does not decide these nets' layers, and
+which layers the router takes for them, read from their resistance, is what
+scatters the results. The change from ``lptrunk_a`` to
 ``lptrunk_d`` grew 1.26 times from the fast to the slow corner, as wire
 delay should. Only ``lptrunk_a``'s point meets all
 three corners, with 1 ps to spare at the fast corner; ``lptrunk_a8``
