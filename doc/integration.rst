@@ -79,17 +79,22 @@ Release 1.2 is a new layout of release 1.1's function that draws less
 power and area. It is not signed off yet, and the figures below are from
 development runs (``runs/lowpower.rst``). It keeps release 1.1's ports,
 pins and their order, outline, macro places, supply grid, clock periods and
-status word, so the block drops into the same place on the die. Two things
-differ for you:
+status word, so the block drops into the same place on the die. The pins
+are placed from release 1.1's database (``lowpower/pins.tcl``) since run
+``release8``, whose release 1.2 layout had them in other slots on the same
+edges and is not one to take.
 
 - The mean ``clk`` register arrival, which you clock the front end and the
-  DSP registers by, was 2.817, 1.746 and 1.156 ns at the slow, typical and
-  fast corners in run ``lp1``, against release 1.1's 2.781, 1.799 and
-  1.256 ns. At the fast corner the block's outputs therefore change about
-  0.1 ns earlier than release 1.1's, which comes out of the hold margin at
-  the die. Check your hold at the fast corner before you take release 1.2.
-- ``ring_clk`` registers are clocked about 0.15 to 0.25 ns later than in
-  release 1.1, which the ring's 22 ns budgets absorb.
+  DSP registers by, must stay within 50 ps of release 1.1's 2.781, 1.799
+  and 1.256 ns at the slow, typical and fast corners. Release 1.2's smaller
+  tree reached 2.863, 1.777 and 1.180 ns with a trunk of buffers (run
+  ``release8``), and 2.794, 1.777 and 1.207 ns with the trunk delayed by
+  wire (run ``lptrunk_a`` on the same layout). The figures of the layout
+  that is signed off will be given here; until then, check your hold at the
+  fast corner against the earlier arrival.
+- ``ring_clk`` registers were clocked 0.938, 0.614 and 0.433 ns after the
+  pin in run ``release8``, 35 to 56 ps before release 1.1's, which the
+  ring's 22 ns budgets absorb.
 
 Power at the workload in run ``lp1``, before its ECO stage, was 42.19 mW
 at the typical corner: 11.39 mW in the clock network, 13.39 mW in the ten

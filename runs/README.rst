@@ -429,6 +429,16 @@ the kit's deck is in the run record.
      - 1.184 at global routing
      - 62.6% at global routing
      - release 1.2, ``a086101``; 37-cell rebuffer chain on lane 3's SRAM enable
+   * - ``release8``
+     - GDS, all three ECO stages and sign-offs
+     - +0.154 (release 1.2)
+     - 0
+     - +0.030
+     - 0
+     - 0 router markers, kit deck clean with extra rules
+     - 1.170 (release 1.2)
+     - -
+     - ``64c0e97``; release 1.0 passed; release 1.2 failed ``frozen`` (pins) and ``record``; release 1.1 run again after an out-of-memory kill
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Earlier versions of this table gave the flow's design area from the clock
@@ -508,4 +518,8 @@ Records:
   rebuilt both layouts and passed, and the release bars on its ECO.
 - ``lowpower.rst``: release 1.2, a low-power layout of release 1.1's
   function (clock tree experiments ``lpcts_a`` to ``lpcts_j``, runs
-  ``lp1`` to ``lp3``).
+  ``lp1`` to ``lp4``, clock layer probes ``lpgrt_m23`` and ``lpgrt_m24``,
+  trunk ECO runs ``lptrunk_a`` to ``lptrunk_f``).
+- ``release8.rst``: ``make signoff`` on a clean clone of ``64c0e97``, the
+  three layouts side by side, and the pins that release 1.2's sign-off
+  found moved.

@@ -41,16 +41,39 @@ On development run `lp1`, routed but before its ECO stage, the sign-off
 command gave 42.19 mW at the workload (goal at most 55), 11.39 mW in the
 clock network (goal at most 16) and 13.39 mW in the SRAMs, against release
 1.1's 66.84, 26.1 and 23.3 mW, with setup and hold met at every corner.
+Run `release8` (`make signoff` on a clean clone of `64c0e97`,
+`runs/release8.rst`) built and signed off all three layouts side by side;
+its release 1.2 sign-off failed the `frozen` check, since the variant's pin
+placer had put 324 of the 333 signal pins in other places than release
+1.1's. The variant now places every pin as release 1.1 does
+(`lowpower/pins.tcl`), and development run `lp4` builds the layout again
+from placement with them.
+
 Open items of release 1.2:
 
-- The mean `clk` arrival misses release 1.1's published figures by more
-  than 50 ps at the typical and fast corners (run `lp1`: 2.817, 1.746 and
-  1.156 ns against 2.781, 1.799 and 1.256 ns). The smaller tree's delay
-  grows 2.44 times from the fast to the slow corner against 2.21 times in
-  release 1.1, and a trunk of buffers, which grows about 2.3 times, meets
-  one corner at a time. `make lowpower-clock-check` fails on it.
-- The `ring_clk` registers are clocked about 0.15 to 0.25 ns after release
-  1.1's published ring arrival, from the ring tree's extra levels.
+- Release 1.2 is not signed off: no layout with release 1.1's pins has
+  been through the trunk ECO, the timing ECO and the sign-off command yet,
+  and `runs/signoff.csv` has no rows for `chehalis_gzc_lowpower`, so its
+  `record` check cannot pass until a development run records them.
+- The mean `clk` arrival must lie within 50 ps of release 1.1's published
+  2.781, 1.799 and 1.256 ns at the slow, typical and fast corners. A trunk
+  of cells cannot do it: the smaller tree grows 2.43 times from the fast to
+  the slow corner, release 1.1's 2.21 times, and every cell of the kit 2.0
+  to 2.4 times (run `release8`: 2.863, 1.777 and 1.180 ns). The trunk ECO
+  delays it by wire instead: one 16x buffer 1,100 um from the port gave
+  2.794, 1.777 and 1.207 ns on run `release8`'s layout (run `lptrunk_a`,
+  1 ps inside the bar at the fast corner), and the stage now routes four
+  candidate points and keeps the best, since the router's choice of layers
+  scatters single points by tens of ps (`runs/lowpower.rst`). It has not
+  yet run on a layout with release 1.1's pins.
+- The SRAM taps are 0.446 to 0.617 ns ahead of the mean arrival at the slow
+  corner on run `release8`'s layout (0.459 to 0.630 ns after the trunk
+  ECO), where the plan asks for 0.4 to 0.6 ns: lane 1's lower SRAM is
+  17 ps past the window (30 ps after the trunk ECO).
+- The `ring_clk` registers' mean arrival on run `release8`'s layout is
+  0.938, 0.614 and 0.433 ns at the slow, typical and fast corners, 56, 45
+  and 35 ps ahead of release 1.1's published 0.994, 0.659 and 0.468 ns.
+  The plan sets no bar for the ring, and the trunk ECO leaves it as it is.
 - The placed design fills 57.3% of the free rows, 0.3 points over the
   floorplan check's window of 52 +- 5% (`make lowpower-floorplan-check`
   fails; CI leaves it out). The routed layout meets every other floorplan
