@@ -123,13 +123,16 @@ lowpower-test:
 # ps from one point to the next (runs lptrunk_a to lptrunk_f), so each
 # point of TRUNK_CANDIDATES (x,y in um) is routed and extracted side by
 # side, at a fixed thread count, and the one whose worst offset from the
-# published means is least is kept (scripts/pick_trunk.py).
+# published means is least is kept (scripts/pick_trunk.py). The candidates
+# lie 100 to 200 um beyond run lptrunk_a's point, since run lp4's tree,
+# with release 1.1's pins, is about 0.1 ns shorter without its trunk than
+# run release8's (runs/lowpower.rst, section Run lp4).
 LP_TRUNK          := lowpower_trunk
 LP_TRUNK_RESULTS  := build/flow/$(LP_TRUNK)/results
 LP_TRUNK_FROM     ?= $(LP_RESULTS)
 TRUNK_CELLS       ?= sg13g2_buf_16
 TRUNK_LAYERS      ?= Metal2-Metal3
-TRUNK_CANDIDATES  ?= 1121,506 1221,506 1221,556 1321,556
+TRUNK_CANDIDATES  ?= 1221,606 1221,656 1221,706 1271,681
 LP_TRUNK_CORES    := 4
 LP_TRUNK_TRIES    := $(addprefix lowpower-trunk-try-,$(shell seq 1 $(words $(TRUNK_CANDIDATES))))
 comma := ,

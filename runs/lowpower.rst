@@ -450,3 +450,32 @@ placement with those commands and the pin placer after them, every pin
 equals release 1.1's to the database unit. The placement that follows sees
 different pins, so run ``lp4`` builds the layout again from placement, and
 the trunk ECO's point has to be found again on it.
+
+Run lp4
+-------
+
+Run ``lp4`` takes release 1.1's pins (``aec03cb``) through the flow at 8
+threads from placement on, starting from the synthesis and floorplan of run
+``release8``'s release 1.2 half, which that commit leaves unchanged
+(``make lowpower-stage LP_STAGE=...`` for ``place``, ``cts``,
+``5_1_grt``, ``5_2_route``, ``5_3_fillcell``, ``5_route``, ``finish`` and
+``gds``, with the placement check between).
+
+Every pin is release 1.1's (the floorplan check's pin items pass, and
+``make lowpower-place-checks`` passes: nested gates, scan shift on the
+placed database, the early sign-off and the four-state reset check). The
+placed design fills 57.0% of the free rows, still just over the floorplan
+check's window (see Open items). The clock tree step took five 8x buffers
+for the trunk on the placement estimate (3.083 / 1.373 ns against a target
+of 3.080 / 1.391 ns) and put in 1,803 hold buffers; global routing added
+348 and 2 more with no overflow, at -0.10 ns of setup on the estimate.
+Detailed routing ended with no violation after three rounds of antenna
+repair.
+
+Its routed database, extracted as sign-off does, has a mean ``clk``
+arrival of 2.847, 1.765 and 1.171 ns at the slow, typical and fast corners,
+with one trunk buffer more than ``release8``: without the trunk, the tree
+is about 0.1 ns shorter at the slow corner than ``release8``'s, so the
+point of run ``lptrunk_a`` would leave it about 90 ps early at every
+corner. The trunk ECO's candidates therefore lie 100 to 200 um beyond that
+point (``TRUNK_CANDIDATES``).

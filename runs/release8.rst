@@ -105,3 +105,20 @@ The three goals of release 1.2 passed on this layout: 42.31 mW (at most
 (at most 1.2). The mean arrival is the sign-off's own figure; the
 project's extraction of the same layout before the ECO stage gave 2.863,
 1.777 and 1.180 ns.
+
+Area by kind of release 1.2's layout (``scripts/cell_kinds.py`` on the
+placed and the ECO database of the clone):
+
+.. code-block:: text
+
+   clock buffers and inverters       +2414     +0.0459     50.4%
+   design repair buffers                +6     +0.0032      3.5%
+   timing repair buffers              +165     +0.0032      3.5%
+   hold buffers                      +2162     +0.0353     38.8%
+   antenna diodes                     +584     +0.0032      3.5%
+   cell area                                   +0.0911
+
+The clock network is 2,414 cells and 0.0459 mm2 against the plan's 2,200
+cells and 0.07 mm2 (area met, count not), where release 1.1 had 3,924
+clock buffers. The hold buffers are 2,162 cells and 0.0353 mm2, against
+release 1.1's 3,001.
