@@ -87,19 +87,21 @@ edges and is not one to take.
 - The mean ``clk`` register arrival, which you clock the front end and the
   DSP registers by, must stay within 50 ps of release 1.1's 2.781, 1.799
   and 1.256 ns at the slow, typical and fast corners. Release 1.2's smaller
-  tree reached 2.863, 1.777 and 1.180 ns with a trunk of buffers (run
-  ``release8``), and 2.794, 1.777 and 1.207 ns with the trunk delayed by
-  wire (run ``lptrunk_a`` on the same layout). The figures of the layout
+  tree reached 2.865, 1.778 and 1.181 ns with a trunk of buffers (run
+  ``release8``, sign-off), and 2.797, 1.796 and 1.231 ns with the trunk
+  delayed by wire on the layout with release 1.1's pins (run ``lp4``, the
+  project's extraction before its timing ECO). The figures of the layout
   that is signed off will be given here; until then, check your hold at the
   fast corner against the earlier arrival.
-- ``ring_clk`` registers were clocked 0.938, 0.614 and 0.433 ns after the
-  pin in run ``release8``, 35 to 56 ps before release 1.1's, which the
-  ring's 22 ns budgets absorb.
+- ``ring_clk`` registers were clocked 0.911, 0.599 and 0.421 ns after the
+  pin in run ``lp4``, 47 to 83 ps before release 1.1's, which the ring's
+  22 ns budgets absorb.
 
-Power at the workload in run ``lp1``, before its ECO stage, was 42.19 mW
-at the typical corner: 11.39 mW in the clock network, 13.39 mW in the ten
-SRAMs, 13.39 mW in the flops and 4.02 mW in logic, against 66.84 mW for
-release 1.1.
+Power at the workload on run ``release8``'s release 1.2 layout, signed off
+but for its pins, was 42.31 mW at the typical corner: 11.62 mW in the clock
+network, 13.39 mW in the ten SRAMs, 13.39 mW in the flops and 3.90 mW in
+logic, against 66.84 mW for release 1.1. Its setup slack was +0.154 ns at
+the slow corner and its hold slack +0.030 ns at the fast corner.
 
 Pins
 ----

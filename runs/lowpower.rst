@@ -479,3 +479,27 @@ is about 0.1 ns shorter at the slow corner than ``release8``'s, so the
 point of run ``lptrunk_a`` would leave it about 90 ps early at every
 corner. The trunk ECO's candidates therefore lie 100 to 200 um beyond that
 point (``TRUNK_CANDIDATES``).
+
+``make lowpower-trunk-eco`` then routed the four candidates side by side
+at 4 threads each, from ``lp4``'s routed database, and kept the third:
+
+.. code-block:: text
+
+   pick_trunk: build/flow/lowpower_trunk_1/results: slow 2.744 ns (-37 ps), typ 1.752 ns (-47 ps), fast 1.189 ns (-67 ps), worst 67 ps
+   pick_trunk: build/flow/lowpower_trunk_2/results: slow 2.795 ns (+14 ps), typ 1.795 ns (-4 ps), fast 1.227 ns (-29 ps), worst 29 ps
+   pick_trunk: build/flow/lowpower_trunk_3/results: slow 2.797 ns (+16 ps), typ 1.796 ns (-3 ps), fast 1.231 ns (-25 ps), worst 25 ps
+   pick_trunk: build/flow/lowpower_trunk_4/results: slow 2.800 ns (+19 ps), typ 1.797 ns (-2 ps), fast 1.230 ns (-26 ps), worst 26 ps
+   pick_trunk: best build/flow/lowpower_trunk_3/results, worst offset 25 ps
+
+The buffers were legalized at (1232, 597), (1221, 654), (1230, 703) and
+(1278, 677) um. Three of the four points lie within 50 ps of release 1.1's
+published means at all three corners, and the one kept has 25 ps to spare
+at the fast corner. These are the routed database after the trunk ECO and
+before the timing ECO, extracted by the project as sign-off extracts; the
+sign-off's own figure on the final database is still to come.
+
+At the slow corner the SRAM taps of the kept point are 0.276 to 0.608 ns
+ahead of the mean: lane 1's upper SRAM only 0.276 ns, under the plan's 0.4,
+and lane 0's and lane 1's lower SRAMs 7 and 8 ps past 0.6 ns (see Open
+items). The ``ring_clk`` mean is 0.911, 0.599 and 0.421 ns, 47 to 83 ps
+ahead of release 1.1's published 0.994, 0.659 and 0.468 ns.

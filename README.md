@@ -43,43 +43,56 @@ clock network (goal at most 16) and 13.39 mW in the SRAMs, against release
 1.1's 66.84, 26.1 and 23.3 mW, with setup and hold met at every corner.
 Run `release8` (`make signoff` on a clean clone of `64c0e97`,
 `runs/release8.rst`) built and signed off all three layouts side by side;
-its release 1.2 sign-off failed the `frozen` check, since the variant's pin
-placer had put 324 of the 333 signal pins in other places than release
-1.1's. The variant now places every pin as release 1.1 does
+its release 1.2 sign-off met the three goals (42.31 mW, 11.62 mW in the
+clock network, 1.1698 mm2 of cell area) and passed 29 checks, DRC with the
+kit's extra rules and LVS among them, but failed the `frozen` check, since
+the variant's pin placer had put 324 of the 333 signal pins in other
+places than release 1.1's, and the `record` check, which has no rows to
+compare. The variant now places every pin as release 1.1 does
 (`lowpower/pins.tcl`), and development run `lp4` builds the layout again
 from placement with them.
 
 Open items of release 1.2:
 
-- Release 1.2 is not signed off: no layout with release 1.1's pins has
-  been through the trunk ECO, the timing ECO and the sign-off command yet,
-  and `runs/signoff.csv` has no rows for `chehalis_gzc_lowpower`, so its
-  `record` check cannot pass until a development run records them.
+- Release 1.2 is not signed off: development run `lp4`, the layout with
+  release 1.1's pins, has been through the trunk ECO and is in its timing
+  ECO, but not through the sign-off command, and `runs/signoff.csv` has no
+  rows for `chehalis_gzc_lowpower`, so its `record` check cannot pass until
+  a development run records them. No release run has been made.
 - The mean `clk` arrival must lie within 50 ps of release 1.1's published
   2.781, 1.799 and 1.256 ns at the slow, typical and fast corners. A trunk
   of cells cannot do it: the smaller tree grows 2.43 times from the fast to
   the slow corner, release 1.1's 2.21 times, and every cell of the kit 2.0
-  to 2.4 times (run `release8`: 2.863, 1.777 and 1.180 ns). The trunk ECO
-  delays it by wire instead: one 16x buffer 1,100 um from the port gave
-  2.794, 1.777 and 1.207 ns on run `release8`'s layout (run `lptrunk_a`,
-  1 ps inside the bar at the fast corner), and the stage now routes four
-  candidate points and keeps the best, since the router's choice of layers
-  scatters single points by tens of ps (`runs/lowpower.rst`). It has not
-  yet run on a layout with release 1.1's pins.
-- The SRAM taps are 0.446 to 0.617 ns ahead of the mean arrival at the slow
-  corner on run `release8`'s layout (0.459 to 0.630 ns after the trunk
-  ECO), where the plan asks for 0.4 to 0.6 ns: lane 1's lower SRAM is
-  17 ps past the window (30 ps after the trunk ECO).
-- The `ring_clk` registers' mean arrival on run `release8`'s layout is
-  0.938, 0.614 and 0.433 ns at the slow, typical and fast corners, 56, 45
-  and 35 ps ahead of release 1.1's published 0.994, 0.659 and 0.468 ns.
-  The plan sets no bar for the ring, and the trunk ECO leaves it as it is.
-- The placed design fills 57.3% of the free rows, 0.3 points over the
-  floorplan check's window of 52 +- 5% (`make lowpower-floorplan-check`
+  to 2.4 times (run `release8`: 2.865, 1.778 and 1.181 ns at sign-off). The
+  trunk ECO delays it by wire instead, with one 16x buffer about 1,100 um
+  from the port, and routes four candidate points and keeps the best, since
+  the router's choice of layers scatters single points by tens of ps. On
+  run `lp4` it kept a point at 2.797, 1.796 and 1.231 ns (25 ps to spare),
+  on the project's extraction before the timing ECO; `make
+  lowpower-clock-check` has not yet run on a signed-off database
+  (`runs/lowpower.rst`).
+- The SRAM taps should be 0.4 to 0.6 ns ahead of the mean arrival at the
+  slow corner. On run `lp4` after the trunk ECO they are 0.276 to
+  0.608 ns: lane 1's upper SRAM is 0.124 ns short of the window (the
+  sign-off's hold check on its inputs has not run on this layout yet), and
+  two lower SRAMs are 7 and 8 ps past it (run `release8`: 0.446 to 0.617 ns).
+- The `ring_clk` registers' mean arrival is 47 to 83 ps ahead of release
+  1.1's published 0.994, 0.659 and 0.468 ns (run `lp4` after the trunk ECO:
+  0.911, 0.599 and 0.421 ns). The plan sets no bar for the ring, and the
+  trunk ECO leaves it as it is.
+- The placed design fills 57.0% of the free rows in run `lp4` (57.3% in
+  run `lp2`), over the floorplan check's window of 52 +- 5% (`make lowpower-floorplan-check`
   fails; CI leaves it out). The routed layout meets every other floorplan
   target.
-- The clock network has about 2,400 buffers, over the planned 2,200, since
-  the tree builder splits gated trees down to four registers a leaf.
+- The clock network has 2,414 buffers (0.0459 mm2, run `release8`), over
+  the planned 2,200 cells though within the planned 0.07 mm2, since the
+  tree builder splits gated trees down to four registers a leaf.
+- The plan asks for a bound on the hold buffers from the causes in the
+  first clock tree run's report. No bound has been set: the counts are
+  recorded (run `lp1`: 1,683 after the tree, 1,216 of them on scan data
+  inputs between neighbouring flops under different leaves; run
+  `release8`: 2,162 in the signed-off layout, against release 1.1's 3,001;
+  run `lp4`: 1,803 after the tree and 350 at global routing).
 
 Release 1.1 is commit `2084053`. It adds the `saturated_lanes` status field
 (bits 54:51, one flag per lane that is set when a histogram bin clipped at
