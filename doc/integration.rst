@@ -97,7 +97,7 @@ edges and is not one to take.
   pin in run ``lp4``, 47 to 83 ps before release 1.1's, which the ring's
   22 ns budgets absorb.
 
-Power at the workload on run ``release8``'s release 1.2 layout, signed off
+Power at the workload on run ``release8``'s release 1.2 layout, whose
 but for its pins, was 42.31 mW at the typical corner: 11.62 mW in the clock
 network, 13.39 mW in the ten SRAMs, 13.39 mW in the flops and 3.90 mW in
 logic, against 66.84 mW for release 1.1. Its setup slack was +0.154 ns at

@@ -342,8 +342,10 @@ grid current, scan shift with the ECO's chain lengths, the four-state check
 on the patched netlist, the floorplan check on the routed layout, the
 withdrawn-shape check, and the views in `build/views_saturation` with their
 read-backs). It also builds release 1.2 beside release 1.0, with its own
-flow variant (`make lowpower-finish`) and ECO stage (`make lowpower-eco`),
-and runs `signoff run signoff/chehalis_gzc_lowpower.toml` on that ECO's
+flow variant (`make lowpower-finish`), its trunk ECO (`make
+lowpower-trunk-eco`, four candidate points for the `clk` trunk routed side
+by side at 4 threads each, the best kept) and its timing ECO stage (`make
+lowpower-eco`), and runs `signoff run signoff/chehalis_gzc_lowpower.toml` on that ECO's
 result with its own checks (`make lowpower-signoff-checks`: the mean clock
 arrival at the slow, typical and fast corners against release 1.1's
 published figures, grid current, scan shift, the four-state check, the
