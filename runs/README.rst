@@ -429,6 +429,16 @@ the kit's deck is in the run record.
      - 1.184 at global routing
      - 62.6% at global routing
      - release 1.2, ``a086101``; 37-cell rebuffer chain on lane 3's SRAM enable
+   * - ``lp4``
+     - GDS, trunk ECO (four candidates), timing ECO
+     - -0.10 (estimate at global routing)
+     - -
+     - -
+     - 0
+     - 0 router markers
+     - -
+     - 57.0% at placement
+     - release 1.2 with release 1.1's pins, ``aec03cb``, trunk ECO of ``e42417a``; it kept 2.797 / 1.796 / 1.231 ns
    * - ``release8``
      - GDS, all three ECO stages and sign-offs
      - +0.154 (release 1.2)
