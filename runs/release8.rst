@@ -47,9 +47,16 @@ Verdicts
 
    SIGNOFF PASS chehalis_gzc-eco: 30 passed; not applicable: lock, frozen, rebuilt, levels
    SIGNOFF FAIL chehalis_gzc_lowpower (not signed off): 29 passed; failed: frozen, record; not applicable: lock, rebuilt, levels
+   SIGNOFF PASS chehalis_gzc_saturation: 31 passed; not applicable: lock, rebuilt, levels   (run again, 05:38 to 06:47)
 
 Release 1.0 passed with its ``record`` check (19 of 19 items) and DRC with
-the kit's extra rules.
+the kit's extra rules. Release 1.1, run again in the clone, passed with
+``record`` (19 of 19), ``frozen`` (5 of 5), its five planted faults and DRC
+with the extra rules (3,893 s); its power (66.835 mW), setup (+0.207 ns),
+hold (+0.0305 ns), cell area (1.2814 mm2), wire length (4.093 m) and
+synthesized cells (58,341) are run ``release7``'s. Since one of the three
+sign-offs had to be run again by hand, this run is not the single clean
+``make signoff`` that a release of all three asks for.
 
 Release 1.2 failed two checks. ``frozen`` kept the ports and the outline,
 but 324 of the 333 signal pins were in other places than release 1.1's,
