@@ -129,3 +129,33 @@ The clock network is 2,414 cells and 0.0459 mm2 against the plan's 2,200
 cells and 0.07 mm2 (area met, count not), where release 1.1 had 3,924
 clock buffers. The hold buffers are 2,162 cells and 0.0353 mm2, against
 release 1.1's 3,001.
+
+Own checks
+----------
+
+Release 1.0's own checks and views all passed, and every bad input failed,
+as in run ``release7``. On release 1.2's layout every own check passed and
+every bad input failed but one: the grid current (19.8% of the Metal1
+limit at worst), scan shift through the 8 chains and 10,602 flops, the
+four-state reset check, the floorplan check on the routed database, the
+nested clock gate check (16 nested gates, all in the descriptor
+generators, none behind a configuration copy's gate), the withdrawn-shape
+check and the views with their read-backs. The mean arrival check failed,
+as expected of the trunk of cells (open item P3):
+
+.. code-block:: text
+
+   check_clock_mean: clk slow: 2.865 ns against 2.781 ns, +84 ps (over, 50 ps allowed)
+   check_clock_mean: clk typ: 1.778 ns against 1.799 ns, -21 ps (ok, 50 ps allowed)
+   check_clock_mean: clk fast: 1.181 ns against 1.256 ns, -75 ps (over, 50 ps allowed)
+   check_clock_mean: FAIL
+
+Release 1.1's own checks first ran on the killed sign-off's missing
+results and failed. Run again with its sign-off in the clone (``make -j1 -k
+saturation-signoff-checks``, 76 min, no target failed), every one passed and
+every bad input failed: the new sinks' clock report (means 2.922 ns on
+``clk`` and 1.097 ns on ``ring_clk`` at the slow corner, as in
+``runs/saturation.rst``), grid current, scan shift (8 chains, 10,557
+flops), the four-state check, the floorplan check on the routed layout
+with its wire in the keep-out, the withdrawn-shape check and the views
+with their read-backs.
