@@ -296,8 +296,11 @@ records. The half-word runs belong to release 1.2's extra testbench
        trunk ECO on the routed database (``flow/lowpower_trunk_eco.tcl``)
        delays it by wire instead, which grows 1.27 times: on run
        ``release8``'s layout one 16x buffer 1,100 um from the port met all
-       three corners (run ``lptrunk_a``). The layout with release 1.1's
-       pins needs its own point, so the item stays open
+       three corners (run ``lptrunk_a``). The router's choice of layers
+       scatters single points, so the stage routes four candidates and
+       keeps the best: on run ``lp4``, with release 1.1's pins, it kept
+       2.797, 1.796 and 1.231 ns on the project's extraction. The item
+       stays open until the check passes on a signed-off database
        (``runs/lowpower.rst``).
      - ``make lowpower-clock-check`` (mean arrival at the slow, typical
        and fast corners within 50 ps of 2.781, 1.799 and 1.256 ns), with
