@@ -503,3 +503,19 @@ ahead of the mean: lane 1's upper SRAM only 0.276 ns, under the plan's 0.4,
 and lane 0's and lane 1's lower SRAMs 7 and 8 ps past 0.6 ns (see Open
 items). The ``ring_clk`` mean is 0.911, 0.599 and 0.421 ns, 47 to 83 ps
 ahead of release 1.1's published 0.994, 0.659 and 0.468 ns.
+
+The kept point cost timing. The timing ECO stage's extraction of the trunk
+ECO's database read -0.275 ns of setup and -0.080 ns of hold, where run
+``release8``'s release 1.2 layout, with its trunk of cells, signed off at
++0.154 and +0.030 ns. A trunk above the first branch moves every register
+alike, but this one also moves the first branch point: the buffer at
+(1230, 703) um drives the root buffer of the gated tree 280 um away and
+the first delay buffer of the ungated registers, next to the port, about
+1,090 um away, so the ungated registers and the SRAM taps on that side are
+clocked later against the gated ones than the tree builder balanced them
+(lane 1's upper SRAM tap is only 0.276 ns ahead of the mean). The timing
+ECO put in 35 hold buffers, buffered two SRAM outputs and rerouted 1,053
+nets; it had not finished when this record was written, so its slack is
+not known. The next trunk ECO should keep the root net as the tree builder
+left it: a second buffer back at the old trunk's place, with the long
+wire between the two.

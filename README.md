@@ -70,7 +70,11 @@ Open items of release 1.2:
   run `lp4` it kept a point at 2.797, 1.796 and 1.231 ns (25 ps to spare),
   on the project's extraction before the timing ECO; `make
   lowpower-clock-check` has not yet run on a signed-off database
-  (`runs/lowpower.rst`).
+  (`runs/lowpower.rst`). That point also moved the tree's first branch
+  point, which unbalanced the gated and ungated registers: -0.275 ns of
+  setup and -0.080 ns of hold before the timing ECO, whose result is not
+  known yet. The trunk ECO should keep the tree's root net as built, with
+  a second buffer back at the old trunk's place.
 - The SRAM taps should be 0.4 to 0.6 ns ahead of the mean arrival at the
   slow corner. On run `lp4` after the trunk ECO they are 0.276 to
   0.608 ns: lane 1's upper SRAM is 0.124 ns short of the window (the
