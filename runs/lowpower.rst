@@ -507,8 +507,9 @@ ahead of release 1.1's published 0.994, 0.659 and 0.468 ns.
 The kept point cost timing. The timing ECO stage's extraction of the trunk
 ECO's database read -0.275 ns of setup and -0.080 ns of hold, where run
 ``release8``'s release 1.2 layout, with its trunk of cells, signed off at
-+0.154 and +0.030 ns. A trunk above the first branch moves every register
-alike, but this one also moves the first branch point: the buffer at
++0.154 and +0.030 ns. The failing paths were not read yet; the likely
+cause, by reasoning: a trunk above the first branch moves every register
+alike, but this one also moves the first branch point. The buffer at
 (1230, 703) um drives the root buffer of the gated tree 280 um away and
 the first delay buffer of the ungated registers, next to the port, about
 1,090 um away, so the ungated registers and the SRAM taps on that side are

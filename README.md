@@ -71,7 +71,8 @@ Open items of release 1.2:
   on the project's extraction before the timing ECO; `make
   lowpower-clock-check` has not yet run on a signed-off database
   (`runs/lowpower.rst`). That point also moved the tree's first branch
-  point, which unbalanced the gated and ungated registers: -0.275 ns of
+  point, which most likely (by reasoning; the paths were not read)
+  unbalanced the gated and ungated registers: -0.275 ns of
   setup and -0.080 ns of hold before the timing ECO, whose result is not
   known yet. The trunk ECO should keep the tree's root net as built, with
   a second buffer back at the old trunk's place.
