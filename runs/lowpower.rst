@@ -516,7 +516,10 @@ the first delay buffer of the ungated registers, next to the port, about
 clocked later against the gated ones than the tree builder balanced them
 (lane 1's upper SRAM tap is only 0.276 ns ahead of the mean). The timing
 ECO put in 35 hold buffers, buffered two SRAM outputs and rerouted 1,053
-nets; it had not finished when this record was written, so its slack is
-not known. The next trunk ECO should keep the root net as the tree builder
+nets, ended detailed routing with no violation and wrote its final
+database and GDS. The flow's final report on it, which times one
+extraction at nominal capacitance and so reads the slow corner optimistic
+(``runs/correlation.rst``), gave +0.03 ns of worst setup slack; the
+sign-off command has not run on it. The next trunk ECO should keep the root net as the tree builder
 left it: a second buffer back at the old trunk's place, with the long
 wire between the two.

@@ -55,8 +55,8 @@ from placement with them.
 Open items of release 1.2:
 
 - Release 1.2 is not signed off: development run `lp4`, the layout with
-  release 1.1's pins, has been through the trunk ECO and is in its timing
-  ECO, but not through the sign-off command, and `runs/signoff.csv` has no
+  release 1.1's pins, has been through the trunk ECO and the timing ECO,
+  but not through the sign-off command, and `runs/signoff.csv` has no
   rows for `chehalis_gzc_lowpower`, so its `record` check cannot pass until
   a development run records them. No release run has been made.
 - The mean `clk` arrival must lie within 50 ps of release 1.1's published
@@ -73,8 +73,9 @@ Open items of release 1.2:
   (`runs/lowpower.rst`). That point also moved the tree's first branch
   point, which most likely (by reasoning; the paths were not read)
   unbalanced the gated and ungated registers: -0.275 ns of
-  setup and -0.080 ns of hold before the timing ECO, whose result is not
-  known yet. The trunk ECO should keep the tree's root net as built, with
+  setup and -0.080 ns of hold before the timing ECO. The timing ECO
+  routed clean, and the flow's own final report, optimistic at the slow
+  corner, read +0.03 ns of setup; the sign-off has not run on it. The trunk ECO should keep the tree's root net as built, with
   a second buffer back at the old trunk's place.
 - The SRAM taps should be 0.4 to 0.6 ns ahead of the mean arrival at the
   slow corner. On run `lp4` after the trunk ECO they are 0.276 to
