@@ -134,8 +134,8 @@ A hit is counted only if it falls into the pass's bins:
      - ``{gate, code[2:0]}``
 
 Every other hit is dropped and counted in the status register
-``dropped_hits``. A reserved event (kind 3), and a frame-start event inside a
-pass, is dropped and counted in ``event_errors``.
+``dropped_hits``. Inside a pass, a reserved event (kind 3) or a frame-start
+event is dropped and counted in ``event_errors``.
 
 Every bin is a 16-bit counter that saturates at 65535. Hits are applied in
 the order in which they are transferred, and consecutive hits to the same bin
@@ -145,8 +145,9 @@ starts with every bin at zero.
 A lane opens its port (``evtN_ready`` high) in three states:
 
 * waiting for a frame start, after the lane has sent a frame's coarse gates.
-  Every event but a frame start is taken and discarded, and counted in
-  ``discarded_events``. A frame start begins the coarse pass.
+  Every event but a frame start, reserved events included, is taken and
+  discarded, and counted in ``discarded_events`` only. A frame start begins
+  the coarse pass.
 * in a pass. Hits are counted, and a marker ends the pass.
 * never in any other state. The port is closed in reset, while the block is
   idle or waits for a configuration, during the readout after a marker, and
@@ -164,8 +165,11 @@ Turnaround
 At a marker the lane reads its pixels' bins, finds the candidates of each
 pixel (Candidates below) and sends ``C`` descriptors per pixel, for pixels 0
 to 31 in order and candidates 0 to ``C-1`` within a pixel. The port reopens
-for the next pass when the readout ends. Counted from the cycle in which the
-marker transfers, with ``dscN_ready`` held high:
+for the next pass when the lane has read its last pixel's bins, which can be
+before the turnaround's last descriptors have transferred. Counted from the
+cycle in which the marker transfers, or from the transfer of the last
+descriptor owed from an earlier turnaround where that is later, with
+``dscN_ready`` held high from the marker:
 
 * the last of pixel 0's ``C`` descriptors transfers within 20 cycles, and
 * the last descriptor of pixel 31 transfers within 300 cycles.
@@ -188,8 +192,11 @@ What a turnaround sends:
      - coarse gates of the next frame, or none if the next frame's copy of
        the configuration has ``enable`` low
 
-The block starts when an enabled configuration is committed while the block
-is idle, which includes the first commit after a core reset. It then takes
+The block starts whenever it is idle and the configuration committed last has
+``enable`` set. This includes the first enabled commit after a core reset, and
+the release of a frame whose next-frame copy has ``enable`` low when an
+enabled configuration has been committed since that copy was taken. It then
+takes
 both configuration copies from the committed configuration, sends the coarse
 gates on every lane, and opens the ports to wait for a frame start.
 
@@ -396,7 +403,7 @@ Status fields, in the snapshot:
      - Hits outside the pass's bins, all lanes, saturating
    * - 39:32
      - ``event_errors``
-     - Reserved events and frame starts inside a pass, saturating
+     - Reserved events and frame starts taken in a pass, saturating
    * - 47:40
      - ``discarded_events``
      - Events discarded while waiting for a frame start, saturating
@@ -471,8 +478,8 @@ that. A frame therefore runs entirely on one configuration, the one
 committed before the previous frame's first final marker.
 
 A committed configuration with ``enable`` low lets the running frame finish.
-The block then goes idle with its ports closed, and starts again at the next
-commit of an enabled configuration.
+The block then goes idle with its ports closed until it starts again
+(Turnaround).
 
 Resets
 ------
