@@ -196,9 +196,8 @@ The block starts whenever it is idle and the configuration committed last has
 ``enable`` set. This includes the first enabled commit after a core reset, and
 the release of a frame whose next-frame copy has ``enable`` low when an
 enabled configuration has been committed since that copy was taken. It then
-takes
-both configuration copies from the committed configuration, sends the coarse
-gates on every lane, and opens the ports to wait for a frame start.
+takes both configuration copies from the committed configuration, sends the
+coarse gates on every lane, and opens the ports to wait for a frame start.
 
 Descriptor lanes
 ----------------
