@@ -10,6 +10,7 @@ include flow/views.mk
 include tests/formal/formal.mk
 include eco/eco.mk
 include lowpower/lowpower.mk
+include repair/repair.mk
 
 .PHONY: test bench early xcheck xcheck-bad model-test vectors vectors-check macro-check macro-check-bad
 
@@ -119,15 +120,19 @@ signoff:
 
 # Build release 1.0 to GDS and repair its last timing misses as an ECO on
 # the routed database, and release 1.1's ECO on that result. Release 1.2's
-# own layout is built beside them, with its trunk ECO and its own timing
-# ECO on the routed database. Every check then runs on the three
-# layouts side by side, even when one fails, and a layout that fails to
-# build does not stop the others' checks. Release 1.2's frozen check
-# starts from release 1.1's database, so its sign-off waits for that ECO.
+# own layout and the repair release's are built beside them, each with its
+# own timing ECO on the routed database. Every check then runs on the four
+# layouts, three at a time to stay within memory, even when one fails, and a
+# layout that fails to build does not stop the others' checks. The frozen
+# checks of release 1.2 and the repair start from release 1.1's database, so
+# their sign-offs wait for that ECO. The patched sources are written once
+# beforehand, since writing them removes the old copy first.
 signoff-here:
+	$(MAKE) -j1 lowpower-src repair-src
 	status=0; \
-	$(MAKE) -k -j2 signoff-layouts-released signoff-layout-lowpower FLOW_CORES=$(FLOW_CORES) || status=1; \
-	$(MAKE) -k -j3 signoff-release signoff-saturation signoff-lowpower || status=1; \
+	$(MAKE) -k -j3 -o saturation-src -o lowpower-src -o repair-src \
+		signoff-layouts-released signoff-layout-lowpower signoff-layout-repair FLOW_CORES=$(FLOW_CORES) || status=1; \
+	$(MAKE) -k -j3 signoff-release signoff-saturation signoff-lowpower signoff-repair || status=1; \
 	exit $$status
 
 .PHONY: signoff-layouts-released signoff-layout-lowpower signoff-lowpower
@@ -146,6 +151,14 @@ signoff-layout-lowpower:
 
 signoff-lowpower:
 	$(MAKE) -j1 -k lowpower-signoff-checks
+
+.PHONY: signoff-layout-repair signoff-repair
+signoff-layout-repair:
+	$(MAKE) -j1 repair-finish FLOW_CORES=$(FLOW_CORES)
+	$(MAKE) -j1 repair-eco FLOW_CORES=$(FLOW_CORES)
+
+signoff-repair:
+	$(MAKE) -j1 -k repair-signoff-checks
 
 .PHONY: signoff-release signoff-saturation
 signoff-release:

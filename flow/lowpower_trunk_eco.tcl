@@ -5,9 +5,12 @@
 # published mean arrivals (2.781 and 1.256 ns) grow 2.21 times. A trunk of
 # cells therefore cannot bring the mean within 50 ps of both. Wire delay
 # grows only with the sign-off's capacitance, 1.12 / 0.88 = 1.27 times, so
-# this stage replaces the trunk chain at the clk port by the cells of
-# TRUNK_CELLS at the places of TRUNK_POINTS (x y pairs in um), whose nets
-# route on TRUNK_LAYERS, and routes them again on the routed database.
+# this stage replaces the trunk chain at the clk port, but for its last
+# cell, by the cells of TRUNK_CELLS at the places of TRUNK_POINTS (x y pairs
+# in um), whose nets route on TRUNK_LAYERS, and routes them again on the
+# routed database. The last cell and the root net it drives stay as built:
+# a driver moved onto the root net moves the tree's first branch point and
+# unbalances the branches below it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
@@ -30,33 +33,28 @@ if {[info exists ::env(TRUNK_LAYERS)] && $::env(TRUNK_LAYERS) ne ""} {
 remove_fillers
 global_route -start_incremental
 
-# Take the old chain out
+# Take the old chain out but for its last cell, which keeps driving the
+# tree's root net as built, so the first branch point does not move
 set port_net [[$block findBTerm clk] getNet]
 set index 0
-set last $port_net
-while {[set inst [$block findInst clk_trunk_$index]] ne "NULL"} {
-  set last [[$inst findITerm X] getNet]
+while {[$block findInst clk_trunk_$index] ne "NULL"} {
   incr index
 }
 if {$index == 0} {
   error "no trunk chain clk_trunk_* at the clk port"
 }
-set root_net $last
-set root_loads {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend root_loads $iterm
-  }
-}
-puts "Trunk ECO: old chain of $index cells, root net [$root_net getName] with [llength $root_loads] loads"
-for {set i 0} {$i < $index} {incr i} {
+set kept [$block findInst clk_trunk_[expr {$index - 1}]]
+set kept_input [$kept findITerm A]
+puts "Trunk ECO: old chain of $index cells, [$kept getName] kept on root net [[[$kept findITerm X] getNet] getName]"
+[$kept findITerm A] disconnect
+for {set i 0} {$i < $index - 1} {incr i} {
   set inst [$block findInst clk_trunk_$i]
   foreach iterm [$inst getITerms] {
     $iterm disconnect
   }
   odb::dbInst_destroy $inst
 }
-for {set i 0} {$i < $index} {incr i} {
+for {set i 0} {$i < $index - 1} {incr i} {
   set net [$block findNet clk_trunk_${i}_net]
   if {$net ne "NULL"} {
     odb::dbNet_destroy $net
@@ -66,15 +64,15 @@ foreach iterm [$port_net getITerms] {
   puts "Trunk ECO: port net still has [[$iterm getInst] getName]"
 }
 
-# Build the new chain from the port to the root loads
+# Build the new cells from the port to the kept cell
 set input $port_net
 set new_nets [list $port_net]
 set i 0
 foreach master_name $cells {x y} $points {
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clk_trunk_$i]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clk_trunk_far_$i]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clk_trunk_${i}_net]
+  set output [odb::dbNet_create $block clk_trunk_far_${i}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
@@ -82,14 +80,24 @@ foreach master_name $cells {x y} $points {
   set input $output
   incr i
 }
-foreach iterm $root_loads {
-  $iterm connect $input
+$kept_input connect $input
+
+# Size the kept cell, which then moves in legalization with its root net
+# rerouted
+set root_net [[$kept findITerm X] getNet]
+set kept_moves 0
+if {[info exists ::env(TRUNK_KEPT_CELL)] && $::env(TRUNK_KEPT_CELL) ne ""
+    && $::env(TRUNK_KEPT_CELL) ne [[$kept getMaster] getName]} {
+  $kept swapMaster [[ord::get_db] findMaster $::env(TRUNK_KEPT_CELL)]
+  lappend new_nets $root_net
+  set kept_moves 1
+  puts "Trunk ECO: [$kept getName] takes $::env(TRUNK_KEPT_CELL)"
 }
 global_connect
 
 # Legalize the new cells alone
 foreach inst [$block getInsts] {
-  if {![string match clk_trunk_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match clk_trunk_far_* [$inst getName]] && !($kept_moves && $inst eq $kept) && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

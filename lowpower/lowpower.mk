@@ -116,23 +116,24 @@ lowpower-test:
 # Delay the clk trunk by wire, on the routed database (flow/lowpower_trunk_eco.tcl)
 # The flow's own trunk of 8x buffers at the port gives the timing repair the
 # right latency but grows with the corner as every cell does. This stage
-# puts one 16x buffer in its place about 1,100 um from the port, so that
-# the port's net and the buffer's own net to the first branches run long,
-# and wire delay grows less from the fast to the slow corner than a cell's.
-# The router's choice of layers for those nets moves the mean by tens of
-# ps from one point to the next (runs lptrunk_a to lptrunk_f), so each
-# point of TRUNK_CANDIDATES (x,y in um) is routed and extracted side by
-# side, at a fixed thread count, and the one whose worst offset from the
-# published means is least is kept (scripts/pick_trunk.py). The candidates
-# lie 100 to 200 um beyond run lptrunk_a's point, since run lp4's tree,
-# with release 1.1's pins, is about 0.1 ns shorter without its trunk than
-# run release8's (runs/lowpower.rst, section Run lp4).
+# keeps the trunk's last cell, sized to 16x, on the tree's root net as
+# built, and replaces the cells before it by one 16x buffer about 500 um out
+# from the port, so that the port's net and the buffer's net back to the
+# kept cell run long, and wire delay grows less from the fast to the slow
+# corner than a cell's. The router's choice of layers for those nets moves
+# the mean by tens of ps from one point to the next (runs lptrunk_a to
+# lptrunk_f), so each point of TRUNK_CANDIDATES (x,y in um) is routed and
+# extracted side by side, at a fixed thread count, and the one whose worst
+# offset from the published means is least is kept (scripts/pick_trunk.py).
+# The candidates were chosen with the placement estimate on the tree's
+# database (runs/lowpower.rst, section Run lp5).
 LP_TRUNK          := lowpower_trunk
 LP_TRUNK_RESULTS  := build/flow/$(LP_TRUNK)/results
 LP_TRUNK_FROM     ?= $(LP_RESULTS)
 TRUNK_CELLS       ?= sg13g2_buf_16
+TRUNK_KEPT_CELL   ?= sg13g2_buf_16
 TRUNK_LAYERS      ?= Metal2-Metal3
-TRUNK_CANDIDATES  ?= 1221,606 1221,656 1221,706 1271,681
+TRUNK_CANDIDATES  ?= 1000,500 1020,515 1040,530 1060,545
 LP_TRUNK_CORES    := 4
 LP_TRUNK_TRIES    := $(addprefix lowpower-trunk-try-,$(shell seq 1 $(words $(TRUNK_CANDIDATES))))
 comma := ,
@@ -158,7 +159,8 @@ lowpower-trunk-one:
 	cp $(LP_TRUNK_FROM)/6_final.sdc build/flow/$(LP_TRUNK_RUN)/results/5_eco_in.sdc
 	cp $(LP_TRUNK_FROM)/1_2_yosys.v build/flow/$(LP_TRUNK_RUN)/results/1_2_yosys.v
 	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_TRUNK_RUN) FLOW_CONFIG=flow/lowpower.mk FLOW_CORES=$(LP_TRUNK_CORES) \
-		TRUNK_CELLS="$(TRUNK_CELLS)" TRUNK_POINTS="$(TRUNK_POINTS)" TRUNK_LAYERS=$(TRUNK_LAYERS) \
+		TRUNK_CELLS="$(TRUNK_CELLS)" TRUNK_KEPT_CELL=$(TRUNK_KEPT_CELL) TRUNK_POINTS="$(TRUNK_POINTS)" \
+		TRUNK_LAYERS=$(TRUNK_LAYERS) \
 		orfs-run-step STEP_SCRIPT=$(CURDIR)/flow/lowpower_trunk_eco.tcl STEP_LOG=5_trunk_eco
 	test -s build/flow/$(LP_TRUNK_RUN)/results/6_1_fill.odb
 	$(MAKE) --no-print-directory lowpower-trunk-means LP_MEANS_ODB=build/flow/$(LP_TRUNK_RUN)/results/6_1_fill.odb
