@@ -24,6 +24,7 @@ include repair/repair.mk
 # checks and proofs run one at a time beside it. The checks on the placed
 # design follow, longest first, then xcheck-bad, since it shares build/xcheck
 # with xcheck.
+# The repair release's benches follow release 1.1's in the bench group.
 # Release 1.2's benches and flow run as a third group on cores 8 to 14
 # (lowpower-test). The patched sources are written once beforehand, since
 # every group reads them and writing them removes the old copy first.
@@ -31,12 +32,12 @@ include repair/repair.mk
 test: FLOW_CORES = 2
 test: TEST_FLOW_CPUS = 0-1
 test: TEST_BENCH_CPUS = 2-7
-test: TEST_BENCHES = bench saturation-bench
+test: TEST_BENCHES = bench saturation-bench repair-bench repair-bench-c4 repair-bench-before
 test:
-	$(MAKE) --no-print-directory lowpower-src
+	$(MAKE) --no-print-directory lowpower-src repair-src
 	status=0; \
 	$(MAKE) --no-print-directory -o saturation-src -o lowpower-src lowpower-test & lowpower=$$!; \
-	taskset --cpu-list $(TEST_BENCH_CPUS) $(MAKE) --no-print-directory -j 1 -o saturation-src $(TEST_BENCHES) & benches=$$!; \
+	taskset --cpu-list $(TEST_BENCH_CPUS) $(MAKE) --no-print-directory -j 1 -o saturation-src -o repair-src $(TEST_BENCHES) & benches=$$!; \
 	taskset --cpu-list $(TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 \
 		model-test vectors-check macro-check-bad formal formal-bad & checks=$$!; \
 	taskset --cpu-list $(TEST_FLOW_CPUS) $(MAKE) --no-print-directory -j 1 FLOW_CORES=$(FLOW_CORES) flow-place && \

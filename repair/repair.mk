@@ -14,18 +14,71 @@ REP_ECO_RESULTS := build/flow/$(REP_ECO)/results
 .PHONY: repair-src repair-bench repair-bench-c4 repair-bench-before repair-synth repair-finish repair-eco
 
 # Copy release 1.1's sources and apply the repair's patches
+# The copy is written beside the last one and synchronized by content, so
+# that files which did not change keep their dates and the flow, which
+# reads them, does not start again.
 repair-src: saturation-src
-	rm -rf $(REP_SRC)
-	mkdir -p $(REP_SRC)
-	cp -r $(SAT_SRC)/. $(REP_SRC)/
+	rm -rf $(REP_SRC).new
+	mkdir -p $(REP_SRC).new
+	cp -r $(SAT_SRC)/. $(REP_SRC).new/
 	for patch in $(REP_PATCHES); do \
-	  patch --quiet --no-backup-if-mismatch -d $(REP_SRC) -p1 < $$patch || exit 1; \
+	  patch --quiet --no-backup-if-mismatch -d $(REP_SRC).new -p1 < $$patch || exit 1; \
 	done
+	mkdir -p $(REP_SRC)
+	rsync --recursive --checksum --delete $(REP_SRC).new/ $(REP_SRC)/
+	rm -rf $(REP_SRC).new
 
 # Run the repaired bench, coverage and mutants through the sign-off command
 REP_BENCH_JOBS ?= 6
 repair-bench: repair-src
 	$(SIGNOFF) run $(REP_CONFIG) -j $(REP_BENCH_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/repair_bench
+
+# Run the owed turnaround test at four candidates
+# The sign-off bench takes neither a parameter override nor a thirteenth run,
+# so the test runs on a copy of the repaired sources whose gzc_pkg sets
+# CANDIDATES_DEFAULT to 4, under a design and configuration of its own.
+REP_C4 := build/repair_c4
+repair-bench-c4: repair-src
+	rm -rf $(REP_C4)
+	mkdir -p $(REP_C4)/src
+	cp -r $(REP_SRC)/rtl $(REP_SRC)/tb $(REP_C4)/src/
+	sed -i 's/CANDIDATES_DEFAULT = [0-9]*;/CANDIDATES_DEFAULT = 4;/' $(REP_C4)/src/rtl/gzc_pkg.sv
+	grep -q 'CANDIDATES_DEFAULT = 4;' $(REP_C4)/src/rtl/gzc_pkg.sv
+	$(PYTHON) tests/repair/bench_config.py $(REP_C4)/src $(REP_C4) repair_c4 +test=turnaround_owed
+	$(SIGNOFF) run $(REP_C4)/chehalis_gzc_repair_c4.toml -j 4 --only design,bench --out build/signoff/repair_c4
+
+# Show that the repair's two new tests fail on release 1.1's RTL with the
+# repaired bench: the status read in a held core reset (core_reset, two
+# candidates) and the owed turnaround (four candidates)
+REP_BEFORE := build/repair_before
+repair-bench-before: repair-src
+	rm -rf $(REP_BEFORE)
+	mkdir -p $(REP_BEFORE)/c2/src $(REP_BEFORE)/c4/src
+	cp -r $(SAT_SRC)/rtl $(REP_SRC)/tb $(REP_BEFORE)/c2/src/
+	cp -r $(SAT_SRC)/rtl $(REP_SRC)/tb $(REP_BEFORE)/c4/src/
+	grep -q 'CANDIDATES_DEFAULT = 2;' $(REP_BEFORE)/c2/src/rtl/gzc_pkg.sv
+	sed -i 's/CANDIDATES_DEFAULT = [0-9]*;/CANDIDATES_DEFAULT = 4;/' $(REP_BEFORE)/c4/src/rtl/gzc_pkg.sv
+	grep -q 'CANDIDATES_DEFAULT = 4;' $(REP_BEFORE)/c4/src/rtl/gzc_pkg.sv
+	$(PYTHON) tests/repair/bench_config.py $(REP_BEFORE)/c2/src $(REP_BEFORE)/c2 before_c2 +test=core_reset
+	$(PYTHON) tests/repair/bench_config.py $(REP_BEFORE)/c4/src $(REP_BEFORE)/c4 before_c4 +test=turnaround_owed
+	@if $(SIGNOFF) run $(REP_BEFORE)/c2/chehalis_gzc_before_c2.toml -j 4 --only design,bench \
+	    --out build/signoff/repair_before_c2 > $(REP_BEFORE)/c2.log 2>&1; then \
+	  echo "repair-bench-before: core_reset passed on release 1.1's RTL"; exit 1; \
+	elif grep -m 2 '^ERROR .*\[status in core reset\]' 'build/signoff/repair_before_c2/bench/run.test=core_reset.log'; then \
+	  grep -m 1 ': snapshot .* after rst_n fell' 'build/signoff/repair_before_c2/bench/run.test=core_reset.log'; \
+	  echo "repair-bench-before: core_reset failed on release 1.1's RTL, as it must"; \
+	else \
+	  echo "repair-bench-before: core_reset failed without a status error in the core reset, see $(REP_BEFORE)/c2.log"; exit 1; \
+	fi
+	@if $(SIGNOFF) run $(REP_BEFORE)/c4/chehalis_gzc_before_c4.toml -j 4 --only design,bench \
+	    --out build/signoff/repair_before_c4 > $(REP_BEFORE)/c4.log 2>&1; then \
+	  echo "repair-bench-before: turnaround_owed passed on release 1.1's RTL"; exit 1; \
+	elif grep -m 2 '^ERROR .*\(turnaround unfinished\|pixel 31 descriptors done\|port still closed\)' \
+	    'build/signoff/repair_before_c4/bench/run.test=turnaround_owed.log'; then \
+	  echo "repair-bench-before: turnaround_owed failed on release 1.1's RTL, as it must"; \
+	else \
+	  echo "repair-bench-before: turnaround_owed failed without a turnaround error, see $(REP_BEFORE)/c4.log"; exit 1; \
+	fi
 
 # Synthesize and lay out the repaired RTL with release 1.0's flow settings
 # and release 1.1's pins, then repair the routed design's last misses as an

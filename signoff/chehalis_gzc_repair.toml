@@ -129,3 +129,9 @@ fails = "bench:run/test=saturation_edges"
 [[fault]]
 patch = "tests/cases/repair_faults/scan_bypass_inverted.patch"
 fails = "bench:run/test=ring_reset"
+
+# The core side of the status handshake reset by the core reset again, so
+# the ring's copy of the status stops refreshing while rst_n is low
+[[fault]]
+patch = "tests/cases/repair_faults/status_core_reset.patch"
+fails = "bench:run/test=core_reset"
