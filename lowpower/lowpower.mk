@@ -357,3 +357,14 @@ lowpower-clock-estimate:
 lowpower-pins:
 	PINS_ODB=build/flow/saturation/results/6_final.odb PINS_FILE=lowpower/pins.tcl \
 		openroad -no_init -no_splash -exit scripts/write_pins.tcl
+
+# Estimate a trunk ECO on the tree's database, placement parasitics only
+# Give TRUNK_PROBE_MODE (one, two or two16) and TRUNK_POINTS="x y".
+TRUNK_PROBE_MODE ?= two16
+empty :=
+space := $(empty) $(empty)
+.PHONY: lowpower-trunk-probe
+lowpower-trunk-probe:
+	TRUNK_PROBE_MODE=$(TRUNK_PROBE_MODE) TRUNK_POINTS="$(TRUNK_POINTS)" $(MAKE) --no-print-directory $(LP_FLOW) FLOW_CORES=2 \
+		orfs-run-step STEP_SCRIPT=$(CURDIR)/flow/lowpower_trunk_probe.tcl \
+		STEP_LOG=4_trunk_probe_$(TRUNK_PROBE_MODE)_$(subst $(space),_,$(TRUNK_POINTS)) | grep "^Trunk probe"

@@ -523,3 +523,91 @@ extraction at nominal capacitance and so reads the slow corner optimistic
 sign-off command has not run on it. The next trunk ECO should keep the root net as the tree builder
 left it: a second buffer back at the old trunk's place, with the long
 wire between the two.
+
+Run lp5
+-------
+
+Run ``lp5`` builds release 1.2 again from synthesis at 8 threads, with
+release 1.1's pins, and puts the trunk ECO's new form on it: the trunk's
+last cell stays on the tree's root net as built, sized to 16x, and one 16x
+buffer out from the port drives it, so the root net and the tree's first
+branch point stay where the tree builder left them. The flow's own trunk
+came out as in run ``lp4``: five 8x buffers, 3.083 / 1.373 ns against a
+target of 3.080 / 1.391 ns on the placement estimate. The root net drives
+``clkbuf_0_clk`` at (957.6, 695.5) um and ``delaybuf_117_clk`` at (654.2,
+192.8) um, from the last trunk cell at (645.6, 192.8) um beside the port.
+
+Candidates
+~~~~~~~~~~
+
+The candidates were chosen on the tree's database with the placement
+estimate (``make lowpower-trunk-probe``, ``flow/lowpower_trunk_probe.tcl``),
+which reads long wires long and so serves only to compare forms and points.
+Run ``lp4``'s kept point, in the old form (``one``), is the reference that
+routed within 25 ps of the published means:
+
+.. list-table:: Mean ``clk`` arrival on the placement estimate, slow / fast (ns)
+   :header-rows: 1
+
+   * - Form
+     - Buffer point (um)
+     - Mean
+   * - as built, five 8x buffers
+     - at the port
+     - 3.044 / 1.334
+   * - ``one``: the buffer drives the root net
+     - (1221, 606)
+     - 3.098 / 1.462
+   * - ``one``
+     - (1230, 703), run ``lp4``'s kept point
+     - 3.175 / 1.510
+   * - ``one``
+     - (1271, 681)
+     - 3.208 / 1.532
+   * - ``two``: the buffer drives the kept 8x cell
+     - (1000, 500)
+     - 3.229 / 1.506
+   * - ``two``
+     - (1230, 703)
+     - 3.686 / 1.802
+   * - ``two16``: the kept cell sized to 16x
+     - (970, 480)
+     - 3.143 / 1.476
+   * - ``two16``
+     - (1000, 500)
+     - 3.189 / 1.506
+   * - ``two16``
+     - (1030, 520)
+     - 3.235 / 1.537
+   * - ``two16``
+     - (1060, 540)
+     - 3.284 / 1.569
+
+The kept cell at 16x takes 40 ps off the slow corner at an equal fast mean,
+so the stage sizes it. In the ``two16`` form the points from (1000, 500)
+to (1060, 540) um span the estimates of run ``lp4``'s good points.
+
+Routed candidates
+~~~~~~~~~~~~~~~~~
+
+``make lowpower-trunk-eco`` routed the four at 4 threads each:
+
+.. code-block:: text
+
+   pick_trunk: build/flow/lowpower_trunk_1/results: slow 2.838 ns (+57 ps), typ 1.815 ns (+16 ps), fast 1.235 ns (-21 ps), worst 57 ps
+   pick_trunk: build/flow/lowpower_trunk_2/results: slow 2.852 ns (+71 ps), typ 1.823 ns (+24 ps), fast 1.239 ns (-17 ps), worst 71 ps
+   pick_trunk: build/flow/lowpower_trunk_3/results: slow 2.908 ns (+127 ps), typ 1.868 ns (+69 ps), fast 1.280 ns (+24 ps), worst 127 ps
+   pick_trunk: build/flow/lowpower_trunk_4/results: slow 2.906 ns (+125 ps), typ 1.865 ns (+66 ps), fast 1.276 ns (+20 ps), worst 125 ps
+   pick_trunk: best build/flow/lowpower_trunk_1/results, worst offset 57 ps
+
+No point lies within 50 ps at every corner: the nearest, the buffer
+legalized at (987.8, 499.0) um, is 7 ps late at the slow corner. At about
+the same fast mean (1.235 against 1.231 ns) its slow mean is 41 ps later
+than run ``lp4``'s kept point. The likely cause, by reasoning, is the kept
+cell, whose delay grows from the fast to the slow corner as every cell's
+does and which the old form did not have.
+
+With the root net as built, the SRAM taps are back in the plan's window:
+0.437 to 0.585 ns ahead of the mean at the slow corner (run ``lp4``: 0.276
+to 0.608 ns), and 0.182 to 0.241 ns at the fast corner. The ``ring_clk``
+mean is 0.911 ns at the slow corner, as in run ``lp4``.

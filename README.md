@@ -283,6 +283,13 @@ This is the command that CI runs (`.ci/run`). It runs:
   vectors, then `signoff run signoff/chehalis_gzc_saturation.toml --only
   lock,design,bench,coverage,mutants`, and the mutants once more with
   `--seed 1`, since the default draw has no mutant in the new logic,
+- for the repair release (`make repair-bench`): `signoff run
+  signoff/chehalis_gzc_repair.toml --only
+  lock,design,bench,coverage,mutants` on the repaired RTL and bench, the
+  owed-turnaround test at four candidates on a copy of the sources with
+  `CANDIDATES_DEFAULT` set to 4 (`make repair-bench-c4`), and both new
+  tests on release 1.1's RTL with the repaired bench, each of which must
+  fail (`make repair-bench-before`),
 - the proofs behind every surviving mutant that no port-level test can
   catch: the three of release 1.0's draw, mutant 107 of release 1.1's
   default draw and mutants 1 and 7 of its seed-1 draw, and mutants 19, 27
