@@ -611,3 +611,26 @@ With the root net as built, the SRAM taps are back in the plan's window:
 0.437 to 0.585 ns ahead of the mean at the slow corner (run ``lp4``: 0.276
 to 0.608 ns), and 0.182 to 0.241 ns at the fast corner. The ``ring_clk``
 mean is 0.911 ns at the slow corner, as in run ``lp4``.
+
+A second set, nearer the port where the first set's slow mean falls
+fastest, was routed the same way (``make lowpower-trunk-eco
+LP_TRUNK=lptrunk_r2 TRUNK_CANDIDATES="955,467 970,478 980,485 990,492"``):
+
+.. code-block:: text
+
+   pick_trunk: build/flow/lptrunk_r2_1/results: slow 2.808 ns (+27 ps), typ 1.792 ns (-7 ps), fast 1.218 ns (-38 ps), worst 38 ps
+   pick_trunk: build/flow/lptrunk_r2_2/results: slow 2.804 ns (+23 ps), typ 1.786 ns (-13 ps), fast 1.213 ns (-43 ps), worst 43 ps
+   pick_trunk: build/flow/lptrunk_r2_3/results: slow 2.846 ns (+65 ps), typ 1.821 ns (+22 ps), fast 1.241 ns (-15 ps), worst 65 ps
+   pick_trunk: build/flow/lptrunk_r2_4/results: slow 2.820 ns (+39 ps), typ 1.796 ns (-3 ps), fast 1.218 ns (-38 ps), worst 39 ps
+   pick_trunk: best build/flow/lptrunk_r2_1/results, worst offset 38 ps
+
+The buffers were legalized at (955.2, 461.2), (970.1, 468.7), (988.3,
+487.6) and (990.2, 487.6) um. Three of the four lie within 50 ps at every
+corner, and the kept point has 12 ps to spare at the fast corner. Its SRAM
+taps are 0.435 to 0.583 ns ahead of the mean at the slow corner, inside
+the plan's window, and the ``ring_clk`` mean is 0.911, 0.599 and 0.421 ns.
+These candidates are now ``TRUNK_CANDIDATES``, and the timing ECO stage
+(``make lowpower-eco``) starts from the kept point. The first set's kept
+point went through the timing ECO too (one SRAM enable path at -0.119 ns
+mended by sizing and pin swaps, 3 hold buffers, 18 nets rerouted); that
+database is not the one signed off.

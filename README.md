@@ -364,9 +364,17 @@ arrival at the slow, typical and fast corners against release 1.1's
 published figures, grid current, scan shift, the four-state check, the
 floorplan check on the routed layout, the nested clock gate check, the
 withdrawn-shape check, the hold buffers by the pins they delay, and the
-views in `build/views_lowpower` with their read-backs). Release 1.2's
-frozen check starts from release 1.1's database, so the three sign-off runs
-start once release 1.1's ECO is done, and go side by side.
+views in `build/views_lowpower` with their read-backs). It builds the
+repair release as a third layout beside them (`make repair-finish`, the
+repaired RTL through release 1.0's flow settings with release 1.1's pins,
+then its timing ECO stage, `make repair-eco`), and runs `signoff run
+signoff/chehalis_gzc_repair.toml` on that ECO's result with its own checks
+(`make repair-signoff-checks`: grid current, scan shift, the four-state
+check, the floorplan check on the placed and routed layouts, the
+withdrawn-shape check and the views in `build/views_repair`). The frozen
+checks of release 1.2 and the repair start from release 1.1's database, so
+the four sign-off runs start once release 1.1's ECO is done, three at a
+time.
 `make views` writes the views of a routed run to `build/views`: GDS, LEF,
 Liberty and SPEF for the slow, fast and typical corners, the netlist with
 and without supply pins, and the SDC of the func and shift modes.
@@ -403,6 +411,7 @@ plan is in `doc/plan.rst` (section Release 1.1) and the run record in
 | `tb/` | the self-checking top-level testbench |
 | `eco/` | release 1.1: RTL, testbench and model patches, their design file, the cone extraction and the ECO's make targets |
 | `lowpower/` | release 1.2: its RTL patch on release 1.1's sources, its design file and make targets |
+| `repair/` | repair release: RTL and testbench patches on release 1.1's sources, its design file and make targets |
 | `model/` | reference model and vector generator |
 | `tests/` | vectors, benches and bad inputs for the project's own checks |
 | `flow/` | constraints by mode, ORFS settings, Tcl hooks, ECO and hand-off scripts |
