@@ -72,6 +72,33 @@ field. A host that ignores them sees no other change. The hand-off views of
 the ECO layout are written by ``make saturation-views`` into
 ``build/views_saturation``, with the same names as release 1.0's.
 
+Repair release
+--------------
+
+The repair release is release 1.1 with two faults of its function mended,
+laid out again from synthesis (run ``rep1``, ``runs/repair.rst``) and
+signed off with ``signoff/chehalis_gzc_repair.toml``, which holds release
+1.1's limits. It keeps release 1.1's ports, pins and their order, outline,
+macro places, grid, clock periods and status word, and the sign-off
+command's frozen check holds its pins and outline to release 1.1's
+database. What changes for you:
+
+- A status snapshot taken while ``rst_n`` is held low shows the reset
+  values (every counter 0, ``running`` 0, ``config_wanted`` 1) from 1 us
+  after the assertion on. Release 1.1 kept showing the counts from before
+  the reset for as long as ``rst_n`` stayed low. A core reset in the middle
+  of a refresh no longer tears a snapshot.
+- ``ring_rst_n`` now also resets the core side of the status handshake,
+  through a third two-stage synchronizer on ``clk``
+  (``u_ring_reset_core_sync``). Its timing is that of the other two, as
+  given in section Resets and start-up, and ``scan_mode`` bypasses it.
+- At ``CANDIDATES`` = 4, a turnaround that starts while descriptors of the
+  last one are still owed keeps 8 cycles a pixel. The delivered block has
+  two candidates, where the fault cannot arise, but the change adds one
+  flop to each lane's generator there too.
+
+@@REPAIR_FIGURES@@
+
 Release 1.2, in development
 ---------------------------
 
@@ -97,8 +124,8 @@ edges and is not one to take.
   pin in run ``lp4``, 47 to 83 ps before release 1.1's, which the ring's
   22 ns budgets absorb.
 
-Power at the workload on run ``release8``'s release 1.2 layout, whose
-but for its pins, was 42.31 mW at the typical corner: 11.62 mW in the clock
+Power at the workload on run ``release8``'s release 1.2 layout, which
+differs from the layout to release in its pins, was 42.31 mW at the typical corner: 11.62 mW in the clock
 network, 13.39 mW in the ten SRAMs, 13.39 mW in the flops and 3.90 mW in
 logic, against 66.84 mW for release 1.1. Its setup slack was +0.154 ns at
 the slow corner and its hold slack +0.030 ns at the fast corner.

@@ -66,6 +66,45 @@ foreach item $far_pins {
   puts "ECO: buffered the clock of $pin_name"
 }
 
+# Buffer slow drivers, when ECO_DRIVER_SLEW gives a bound in ns
+# Pin swaps and sizing read the routed wires of the old pins, so they can
+# promise slack on a path that a small gate drives through a long net and
+# lose it once the swapped nets are routed (run lp5). Each standard cell
+# output on a path short of the setup margin whose slow-corner slew passes
+# the bound gets a buffer beside it for its whole net.
+if {[env_var_exists_and_non_empty ECO_DRIVER_SLEW]} {
+  set slow_drivers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $::env(ECO_DRIVER_SLEW) && [get_property $pin slack_max] < $::env(SETUP_SLACK_MARGIN)} {
+        lappend slow_drivers [list $iterm $slew]
+      }
+    }
+  }
+  if {[llength $slow_drivers] > 50} {
+    error "ECO: [llength $slow_drivers] drivers over $::env(ECO_DRIVER_SLEW) ns, more than an ECO should buffer"
+  }
+  foreach item $slow_drivers {
+    lassign $item iterm slew
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell sg13g2_buf_4 \
+      -location [list $x $y] -buffer_name drive_buffer
+    puts [format "ECO: buffered the output %s (%.3f ns)" $name $slew]
+  }
+}
+
 # Repair setup, then hold, on the routed wires
 # Setup is repaired by sizing and pin swaps only, since buffering a routed
 # net stops the resizer (RSZ-0074).
@@ -100,6 +139,38 @@ foreach name $cap_pins {
   insert_buffer -net [get_nets [[$iterm getNet] getName]] -buffer_cell sg13g2_buf_4 \
     -location [list $x $y] -buffer_name cap_buffer
   puts "ECO: buffered $name"
+}
+
+# Buffer input pins over the slew limit, when ECO_SLEW_BUFFERS is 1
+# A long net from a small driver can end over an SRAM input's 0.595 ns
+# limit at the slow corner. The pin gets a buffer of its own beside it, so
+# the long wire ends on the buffer's input, whose limit is wider.
+if {[env_var_equals ECO_SLEW_BUFFERS 1]} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set slew_pins {}
+  foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)$} $line -> name] && [lsearch $slew_pins $name] < 0} {
+      lappend slew_pins $name
+    }
+  }
+  foreach name $slew_pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+      error "ECO: $name is not an instance input pin"
+    }
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "ECO: timer has no pin $name"
+    }
+    insert_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins [list $pin] \
+      -buffer_cell sg13g2_buf_4 -location [list $x $y] -buffer_name slew_buffer
+    puts "ECO: buffered the input $name"
+  }
 }
 
 # Split buffers over the fanout limit

@@ -181,16 +181,34 @@ lowpower-trunk-means:
 	done
 
 # Repair the routed design's last misses as an ECO, as release 1.0 does
-# It starts from the trunk ECO's database.
-LP_ECO         := lowpower_eco
-LP_ECO_RESULTS := build/flow/$(LP_ECO)/results
-.PHONY: lowpower-eco
-lowpower-eco:
+# It starts from the trunk ECO's database. A second round starts from the
+# first's database with sizing free to change a cell's footprint and with
+# SRAM inputs over the slew limit buffered: on run lp5 the first round's
+# pin swaps left an SRAM enable path -0.082 ns at sign-off, behind a 1x
+# AOI gate driving a long net, and one SRAM data input 22 ps over its
+# slew limit.
+LP_ECO1         := lowpower_eco1
+LP_ECO1_RESULTS := build/flow/$(LP_ECO1)/results
+LP_ECO          := lowpower_eco
+LP_ECO_RESULTS  := build/flow/$(LP_ECO)/results
+.PHONY: lowpower-eco lowpower-eco1 lowpower-eco2
+lowpower-eco: lowpower-eco1
+	$(MAKE) --no-print-directory lowpower-eco2
+
+lowpower-eco1:
+	mkdir -p $(LP_ECO1_RESULTS)
+	cp $(LP_TRUNK_RESULTS)/6_1_fill.odb $(LP_ECO1_RESULTS)/5_eco_in.odb
+	cp $(LP_TRUNK_RESULTS)/6_1_fill.sdc $(LP_ECO1_RESULTS)/5_eco_in.sdc
+	cp $(LP_RESULTS)/1_2_yosys.v $(LP_ECO1_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_ECO1) FLOW_CONFIG=flow/lowpower.mk flow-eco-stage
+
+lowpower-eco2:
 	mkdir -p $(LP_ECO_RESULTS)
-	cp $(LP_TRUNK_RESULTS)/6_1_fill.odb $(LP_ECO_RESULTS)/5_eco_in.odb
-	cp $(LP_TRUNK_RESULTS)/6_1_fill.sdc $(LP_ECO_RESULTS)/5_eco_in.sdc
+	cp $(LP_ECO1_RESULTS)/6_final.odb $(LP_ECO_RESULTS)/5_eco_in.odb
+	cp $(LP_ECO1_RESULTS)/6_1_fill.sdc $(LP_ECO_RESULTS)/5_eco_in.sdc
 	cp $(LP_RESULTS)/1_2_yosys.v $(LP_ECO_RESULTS)/1_2_yosys.v
-	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_ECO) FLOW_CONFIG=flow/lowpower.mk flow-eco-stage
+	$(MAKE) --no-print-directory FLOW_VARIANT=$(LP_ECO) FLOW_CONFIG=flow/lowpower.mk \
+		MATCH_CELL_FOOTPRINT=0 SKIP_PIN_SWAP=1 ECO_DRIVER_SLEW=1.0 ECO_SLEW_BUFFERS=1 flow-eco-stage
 
 # Sign-off of release 1.2's layout, with the project's own checks
 LP_SIGNOFF_OUT := build/signoff/chehalis_gzc_lowpower
