@@ -97,7 +97,52 @@ database. What changes for you:
   two candidates, where the fault cannot arise, but the change adds one
   flop to each lane's generator there too.
 
-@@REPAIR_FIGURES@@
+Figures of run ``rep1``, the repair release's signed-off layout, against
+release 1.1's (run ``release7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Repair release
+   * - Cells synthesized
+     - 58,341
+     - 58,496
+   * - Cell area
+     - 1.2814 mm2
+     - 1.2812 mm2
+   * - Power at the workload, typical corner (estimate)
+     - 66.84 mW
+     - 66.31 mW
+   * - Setup slack, slow / typical / fast
+     - +0.207 / +1.849 / +2.436 ns
+     - +0.032 / +1.921 / +2.457 ns
+   * - Hold slack, slow / typical / fast
+     - +0.054 / +0.072 / +0.031 ns
+     - +0.092 / +0.079 / +0.028 ns
+   * - Static IR drop, worst rail
+     - 0.193% (2.32 mV)
+     - 0.177% (2.12 mV)
+   * - Clock slew, worst register pin
+     - 102.6 ps
+     - 131.1 ps
+   * - Mean ``clk`` register arrival, slow / typical / fast
+     - 2.781 / 1.799 / 1.256 ns
+     - 2.861 / 1.852 / 1.293 ns
+   * - Mean ``ring_clk`` register arrival, slow / typical / fast
+     - 0.994 / 0.659 / 0.468 ns
+     - 1.007 / 0.665 / 0.467 ns
+
+The layout is new, so its clock tree, placement and wires differ from
+release 1.1's even where the function does not. Its ``clk`` registers are
+clocked 37 to 80 ps later than release 1.1's, within the sign-off's port
+budgets; if you clock the front end or the DSP registers by the block's
+mean arrival, take the new figures. The arrivals are from
+``flow/clock_mean_report.tcl`` on the sign-off's parasitics, one corner a
+session. The hand-off views are
+written by ``make repair-views`` into ``build/views_repair``, with the same
+names as release 1.0's.
 
 Release 1.2, in development
 ---------------------------

@@ -449,6 +449,26 @@ the kit's deck is in the run record.
      - 1.170 (release 1.2)
      - -
      - ``64c0e97``; release 1.0 passed; release 1.2 failed ``frozen`` (pins) and ``record``; release 1.1 run again after an out-of-memory kill
+   * - ``lp5``
+     - GDS, trunk ECO (two sets of four points), timing ECO in two rounds, sign-off
+     - @@LPWNS@@
+     - 0
+     - @@LPHOLD@@
+     - 0
+     - 0 router markers
+     - @@LPAREA@@
+     - -
+     - release 1.2, ``031b9fa`` to ``6b6e250``; trunk kept 2.808 / 1.792 / 1.218 ns
+   * - ``rep1``
+     - GDS, timing ECO, sign-off
+     - +0.032
+     - 0
+     - +0.028
+     - 0
+     - 0 router markers, kit deck clean with extra rules
+     - 1.281
+     - 58% at placement
+     - repair release, ``a3f870b``; ``SIGNOFF PASS``
 
 The synthesis areas include ABC's buffers, which the floorplan removes.
 Earlier versions of this table gave the flow's design area from the clock
@@ -472,7 +492,8 @@ tree on, timing is at both corners with propagated clocks; the figures of
 run ``release`` are the sign-off command's, with extracted parasitics.
 
 ``signoff.csv`` holds the figures that the sign-off command's ``record``
-check compares. The rows of ``chehalis_gzc_saturation`` are those of run
+check compares. The rows of ``chehalis_gzc_repair`` are those of run
+``rep1``, written by its full sign-off run with ``--record``. The rows of ``chehalis_gzc_saturation`` are those of run
 ``sat2``, written by a full run of ``signoff run
 signoff/chehalis_gzc_saturation.toml --record`` on it. Run ``release7``
 measured the same figures, and its ``record`` checks passed for both
@@ -528,8 +549,10 @@ Records:
   rebuilt both layouts and passed, and the release bars on its ECO.
 - ``lowpower.rst``: release 1.2, a low-power layout of release 1.1's
   function (clock tree experiments ``lpcts_a`` to ``lpcts_j``, runs
-  ``lp1`` to ``lp4``, clock layer probes ``lpgrt_m23`` and ``lpgrt_m24``,
+  ``lp1`` to ``lp5``, clock layer probes ``lpgrt_m23`` and ``lpgrt_m24``,
   trunk ECO runs ``lptrunk_a`` to ``lptrunk_f``).
 - ``release8.rst``: ``make signoff`` on a clean clone of ``64c0e97``, the
   three layouts side by side, and the pins that release 1.2's sign-off
   found moved.
+- ``repair.rst``: the repair release (run ``rep1``), its two mends, their
+  tests, its new layout and sign-off.

@@ -634,3 +634,38 @@ These candidates are now ``TRUNK_CANDIDATES``, and the timing ECO stage
 point went through the timing ECO too (one SRAM enable path at -0.119 ns
 mended by sizing and pin swaps, 3 hold buffers, 18 nets rerouted); that
 database is not the one signed off.
+
+Timing ECO
+~~~~~~~~~~
+
+The timing ECO stage's first round on the kept point read -0.115 ns of
+setup on one path, from lane 3's bank controller to its lower SRAM's
+``A_MEN``, and -0.024 ns of hold. It sized one cell up and swapped pins
+on three, which it read as +0.028 ns, put in 3 hold buffers, buffered two
+SRAM outputs over their capacitance limit and rerouted 18 nets. The
+sign-off command on that database (stopped once its timing had been read)
+gave -0.082 ns on the same path and 0.617 ns of slew at lane 3's lower
+SRAM's ``A_DIN[7]`` (limit 0.595 ns):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst u_lane3.u_bank.u_sram_lo.u_macro/A_DIN[7] 0.6171 ns (at most 0.5952)
+   FAIL  slack        38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.082069 ns (at least 0), u_lane3.u_bank_ctrl.capture_data[22]$_DFF_P_/Q to u_lane3.u_bank.u_sram_lo.u_macro/A_MEN
+
+On that path a 1x AOI gate (``_56401_``, ``sg13g2_a22oi_1``) drives
+133.5 fF of long net to a 16x buffer, at 1.727 ns of slew and 1.379 ns of
+delay. Pin swaps are judged on the old pins' routed wires, so they
+promise slack that the rerouted nets do not keep. A second round on the
+first round's database, with pin swaps only, again read +0.034 ns, and with
+sizing alone (footprint free) reached -0.029 ns. The second round now
+buffers every standard-cell output on a path short of the setup margin
+whose slow-corner slew is over 1.0 ns (137 outputs are over 1.0 ns in
+all, one of them on such a path), sizes without the footprint bound and
+without pin swaps, and buffers SRAM inputs over the slew limit. On run
+``lp5`` it buffered ``_56401_/Y`` and ``A_DIN[7]``, sized 9 cells up and
+rerouted 24 nets, with no router violation. Its own reading after the
+repair, -0.193 ns, carries the old net's wire on the gate's side of the
+new buffer, so it is not a figure of the routed result; the sign-off
+command's is given below.

@@ -84,3 +84,77 @@ synchronizer adds two flops, and ``word_older`` one flop in each lane's
 generator, since synthesis cannot tell that record word 1 is never used
 with two candidates. The repaired synthesis has 58,506 cells and 10,563
 flops, against release 1.1's 58,351 and 10,557.
+
+Layout
+------
+
+Run ``rep1`` synthesized the repaired RTL and laid it out with release
+1.0's flow settings and release 1.1's pins (``lowpower/pins.tcl``), at 8
+threads (``make repair-finish repair-eco FLOW_CORES=8``). The flow restarted
+twice from synthesis while the testbench patch was being written, because
+``make repair-src`` rewrote the sources with new dates and the flow's
+finishing stage checks its whole chain of inputs by date. ``repair-src``
+now synchronizes the copy by content. The second restart was stopped at
+placement, and the routed stages of the pass before it, whose inputs had the
+same content, were dated again by hand and finished.
+
+The clock tree step put in 2,451 hold buffers and global routing 436 more,
+detailed routing ended with no violation, and the timing ECO stage read
++0.034 ns of setup and -0.023 ns of hold on the sign-off extraction. It
+buffered one far register clock pin, put in 15 hold buffers and rerouted 32
+nets, again with no violation.
+
+Sign-off
+--------
+
+``signoff run signoff/chehalis_gzc_repair.toml --record`` on the ECO's
+result:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed, 4565 s
+   PASS  faults       6 of 6 items passed
+   SIGNOFF PASS chehalis_gzc_repair: 31 passed; not applicable: rebuilt, levels, record
+
+.. list-table:: Sign-off figures, release 1.1 (run ``release7``) and run ``rep1``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ``rep1``
+   * - Setup slack, slow / typical / fast (ns)
+     - +0.207 / +1.849 / +2.436
+     - +0.032 / +1.921 / +2.457
+   * - Hold slack, slow / typical / fast (ns)
+     - +0.054 / +0.072 / +0.031
+     - +0.092 / +0.079 / +0.028
+   * - Power at the workload (mW)
+     - 66.84
+     - 66.31
+   * - Clock network / SRAMs / flops / logic (mW)
+     - 26.1 / 23.3 / 13.5 / 3.8
+     - 25.66 / 23.28 / 13.55 / 3.81
+   * - Cell area (mm2)
+     - 1.2814
+     - 1.2812
+   * - IR drop, worst rail
+     - 0.193%
+     - 0.177%
+   * - Clock slew, worst register pin (ps)
+     - 102.6
+     - 131.1
+   * - Mean ``clk`` arrival, slow / typical / fast (ns)
+     - 2.781 / 1.799 / 1.256
+     - 2.861 / 1.852 / 1.293
+
+The frozen check found no change of ports, pins, pin order or outline
+against release 1.1's database. The six planted faults, among them the
+status handshake put back on the core reset, were caught. The own checks
+passed and failed on their bad inputs: scan shift through 8 chains of
+10,563 flops, the four-state reset check, the floorplan check on the placed
+and routed layouts, the grid current at 60.7% of the limit at worst (a
+Metal1 segment off any wire, judged at the minimum width), and the views
+with their read-backs. No release run has been made of this layout.

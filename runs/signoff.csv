@@ -16,6 +16,23 @@ chehalis_gzc-eco,setup_slack_ns,0.206543
 chehalis_gzc-eco,synth_cells,58326
 chehalis_gzc-eco,timed_endpoints,49498
 chehalis_gzc-eco,wire_length_um,4.06417e+06
+chehalis_gzc_repair,bench_hits_per_kcycle,2000
+chehalis_gzc_repair,bench_turnaround_first_cycles,18
+chehalis_gzc_repair,bench_turnaround_last_cycles,266
+chehalis_gzc_repair,cell_area_um2,1.28121e+06
+chehalis_gzc_repair,core_area_um2,2.71725e+06
+chehalis_gzc_repair,die_area_um2,2.78923e+06
+chehalis_gzc_repair,die_aspect,1.24483
+chehalis_gzc_repair,excepted_endpoints,6120
+chehalis_gzc_repair,exceptions,10
+chehalis_gzc_repair,hold_slack_ns,0.027533
+chehalis_gzc_repair,max_delays_ns,7.352
+chehalis_gzc_repair,period_ns,7.352
+chehalis_gzc_repair,power_mw,66.3098
+chehalis_gzc_repair,setup_slack_ns,0.031942
+chehalis_gzc_repair,synth_cells,58496
+chehalis_gzc_repair,timed_endpoints,49622
+chehalis_gzc_repair,wire_length_um,4.12002e+06
 chehalis_gzc_saturation,bench_hits_per_kcycle,2000
 chehalis_gzc_saturation,bench_turnaround_first_cycles,18
 chehalis_gzc_saturation,bench_turnaround_last_cycles,266

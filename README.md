@@ -8,7 +8,8 @@ SG13G2 at 136 MHz with ten `RM_IHPSG13_1P_256x32_c2_bm_bist` SRAMs, which
 replace the five withdrawn 256x64 macros of the original plan. Release 1.1
 adds a per-lane flag in the status word that tells the host which lanes'
 histograms clipped in the last frame, made as an ECO on release 1.0's
-routed layout.
+routed layout. The repair release mends two faults of release 1.1's
+function in a new layout with release 1.1's pins (see Status).
 
 ![Routed layout of release 1.1](runs/sat2_routed.png)
 
@@ -22,6 +23,58 @@ only in the ECO's 141 cells and their wires. The units' picture of release
 1.0 is `runs/eco3_units.png`.
 
 ## Status
+
+The repair release is release 1.1 with two faults of its function mended.
+A status snapshot taken while `rst_n` is held low now shows the reset
+values from 1 us after the assertion on, where release 1.1 kept showing the
+counts from before the reset, since the core side of the status handshake
+is now reset by the ring reset alone, released on `clk` by a synchronizer
+of its own. At `CANDIDATES` = 4 the descriptor generator writes its record
+words in the order they became ready, so a turnaround that starts with
+descriptors still owed keeps 8 cycles a pixel. Its RTL and testbench are
+release 1.1's with `repair/rtl.patch` and `repair/tb.patch` on top (`make
+repair-src`), and both tests fail on release 1.1's RTL (`make
+repair-bench-before`). Both changes reach the netlist at `CANDIDATES` = 2,
+so the repair is a new layout from synthesis with release 1.0's flow
+settings and release 1.1's pins (`flow/repair.mk`, `make repair-finish
+repair-eco`), signed off with `signoff/chehalis_gzc_repair.toml`, which
+includes release 1.1's limits under its own name and holds the ports, pins,
+pin order and outline to release 1.1's database. The run record is
+`runs/repair.rst` and the change for an integrator is in
+`doc/integration.rst`, section Repair release.
+
+![Routed layout of the repair release](runs/rep1_routed.png)
+
+Development run `rep1` (commit `a3f870b`'s sources, `make repair-finish
+repair-eco FLOW_CORES=8`) gave `SIGNOFF PASS chehalis_gzc_repair: 31
+passed`, with its figures recorded in `runs/signoff.csv`, and every own
+check passed and failed on its bad input. No release run (`make signoff`
+on a clean clone, then `--release`) has been made of it yet. Targets on
+run `rep1`:
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Hit rate (`FIGURE hits_per_kcycle`) | at least 2,000 | 2,000 | sign-off bench (repaired), run `rep1` |
+| First pixel's descriptors (`turnaround_first_cycles`) | at most 20 | 18 | sign-off bench (repaired), run `rep1` |
+| Last pixel's descriptors (`turnaround_last_cycles`) | at most 300 | 266 | sign-off bench (repaired), run `rep1` |
+| Turnaround with descriptors owed, `CANDIDATES` = 4 | at most 20 and 300 cycles, port open within 2.5 us | 20, 260 and 264 cycles at worst over 48 turnarounds | `make repair-bench-c4` |
+| Status during a held core reset | reset values from 1 us after the assertion | `0x0004000000000000` in the snapshot loaded 5.25 us after `rst_n` fell (release 1.1: `0x0002000800080002`) | sign-off bench, run `core_reset` |
+| Core clock, slow corner with OCV | 136 MHz | WNS +0.032 ns, no failing endpoint; +1.921 ns typical, +2.457 ns fast | sign-off, run `rep1` |
+| Hold, every corner, both modes | met | +0.092 ns slow, +0.079 ns typical, +0.028 ns fast | sign-off, run `rep1` |
+| Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 131.1 ps (150 allowed) | sign-off, run `rep1` |
+| Static IR drop per rail | at most 3% | 0.18% (2.12 mV) | sign-off, run `rep1` |
+| DRC and LVS | clean | clean, with the kit's main and extra rules; density not checked | sign-off, run `rep1` |
+| Grid current against the kit's DC limits | within | 60.7% of the limit at worst (a Metal1 segment off any wire, judged at the minimum width), 37.3% on a wire | `make repair-current-check`, run `rep1` |
+| Ports, pins, pin order, outline | release 1.1's | 0 changes (frozen check) | sign-off, run `rep1` |
+| Outline | die at most 2,789,300 um2, aspect 1.2 to 1.3 | 2,789,226 um2, 1.245 | sign-off goals, run `rep1` |
+| Cells, nearest 32,000 with `CANDIDATES` in 2 to 4 | about 32,000 | 58,496 synthesized | sign-off, run `rep1` |
+
+Power at the workload is 66.31 mW at the typical corner (clock network
+25.66, SRAMs 23.28, flops 13.55, logic 3.81 mW), against release 1.1's
+66.84 mW, with 1.2812 mm2 of cell area. The mean `clk` register arrival
+is 2.861, 1.852 and 1.293 ns at the slow, typical and fast corners, 37 to
+80 ps later than release 1.1's published figures, which no limit of release
+1.1 bounds (`doc/integration.rst`, section Repair release).
 
 Release 1.2 is in development and not signed off. It is a new layout of
 release 1.1's function that takes back power and area: each histogram bank
@@ -235,12 +288,10 @@ Open items, none of which the sign-off command judges:
   every `CANDIDATES` setting (run record "Run c4").
 - A region per lane made placement worse and was rejected (run record
   "Runs xreg_base, xreg_lane_names and xreg_lane").
-- A core reset in the middle of a status refresh drops `status_ack` while
-  the ring's synchronized copy of it can still be high, so the ring can copy
-  the status hold register in the cycle the core reloads it, and the
-  snapshot can then mix two words. The next refresh restores it. This was
-  found by reasoning about the crossing while proving its core side
-  (`tests/formal/README.rst`), and no test or proof covers it.
+- In releases 1.0 and 1.1 a core reset also resets the core side of the
+  status handshake, so the ring's copy of the status is not refreshed
+  while `rst_n` is held low, and a core reset in the middle of a refresh
+  can tear one snapshot. The repair release mends both (see Status).
 
 ## RTL freeze
 
