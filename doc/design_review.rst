@@ -298,10 +298,12 @@ records. The half-word runs belong to release 1.2's extra testbench
        ``release8``'s layout one 16x buffer 1,100 um from the port met all
        three corners (run ``lptrunk_a``). The router's choice of layers
        scatters single points, so the stage routes four candidates and
-       keeps the best: on run ``lp4``, with release 1.1's pins, it kept
-       2.797, 1.796 and 1.231 ns on the project's extraction. The item
-       stays open until the check passes on a signed-off database
-       (``runs/lowpower.rst``).
+       keeps the best. A buffer that drives the tree's root net itself
+       moves the first branch point and unbalances the branches (run
+       ``lp4``), so the stage keeps the flow's last trunk cell on the root
+       net as built and drives it from the far buffer. On run ``lp5``'s
+       signed-off database the check read 2.808, 1.792 and 1.218 ns
+       (+27, -7 and -38 ps) and passed (``runs/lowpower.rst``).
      - ``make lowpower-clock-check`` (mean arrival at the slow, typical
        and fast corners within 50 ps of 2.781, 1.799 and 1.256 ns), with
        its bad input
@@ -311,7 +313,9 @@ records. The half-word runs belong to release 1.2's extra testbench
        slow corner.
      - serious
      - The SRAM taps stay 0.4 to 0.6 ns ahead of the mean arrival, and the
-       hold buffers are counted by the pins they delay.
+       hold buffers are counted by the pins they delay. On run ``lp5``'s
+       signed-off database the taps are 0.434 to 0.582 ns ahead at the slow
+       corner, and 44 SRAM inputs lie behind its 2,156 hold buffers.
      - the clock report's SRAM rows, hold at every corner in the sign-off
        run, and ``make lowpower-hold-report``
    * - P5

@@ -76,82 +76,53 @@ is 2.861, 1.852 and 1.293 ns at the slow, typical and fast corners, 37 to
 80 ps later than release 1.1's published figures, which no limit of release
 1.1 bounds (`doc/integration.rst`, section Repair release).
 
-Release 1.2 is in development and not signed off. It is a new layout of
-release 1.1's function that takes back power and area: each histogram bank
-enables only the SRAM that holds a hit's bin, the frame sequencer clocks
-each configuration copy through a gate of its own, and the clock tree is
-built from smaller buffers without dummy loads. It keeps release 1.1's
-ports, pin shapes and order, outline, macro places, grid, clock periods,
-testbench and workload. Its RTL is release 1.1's with `lowpower/rtl.patch`
-on top (`make lowpower-src`), its flow is the variant in
-`flow/lowpower.mk`, and its sign-off configuration is
-`signoff/chehalis_gzc_lowpower.toml`, whose frozen table starts from
-release 1.1's signed-off database. `make signoff` builds and signs off
-releases 1.0, 1.1 and 1.2 side by side. The runs so far are in
-`runs/lowpower.rst`.
+Release 1.2 is in development. It is a new layout of release 1.1's
+function that takes back power and area: each histogram bank enables only
+the SRAM that holds a hit's bin, the frame sequencer clocks each
+configuration copy through a gate of its own, and the clock tree is built
+from smaller buffers without dummy loads. It keeps release 1.1's ports, pin
+shapes and order, outline, macro places, grid, clock periods, testbench and
+workload. Its RTL is release 1.1's with `lowpower/rtl.patch` on top (`make
+lowpower-src`), its flow is the variant in `flow/lowpower.mk` with every
+signal pin placed as in release 1.1 (`lowpower/pins.tcl`), and its sign-off
+configuration is `signoff/chehalis_gzc_lowpower.toml`, whose frozen table
+starts from release 1.1's signed-off database. It does not carry the repair
+release's mends. The runs are in `runs/lowpower.rst`.
 
-On development run `lp1`, routed but before its ECO stage, the sign-off
-command gave 42.19 mW at the workload (goal at most 55), 11.39 mW in the
-clock network (goal at most 16) and 13.39 mW in the SRAMs, against release
-1.1's 66.84, 26.1 and 23.3 mW, with setup and hold met at every corner.
-Run `release8` (`make signoff` on a clean clone of `64c0e97`,
-`runs/release8.rst`) built and signed off all three layouts side by side;
-its release 1.2 sign-off met the three goals (42.31 mW, 11.62 mW in the
-clock network, 1.1698 mm2 of cell area) and passed 29 checks, DRC with the
-kit's extra rules and LVS among them, but failed the `frozen` check, since
-the variant's pin placer had put 324 of the 333 signal pins in other
-places than release 1.1's, and the `record` check, which has no rows to
-compare. The variant now places every pin as release 1.1 does
-(`lowpower/pins.tcl`), and development run `lp4` builds the layout again
-from placement with them.
+The mean `clk` arrival must stay within 50 ps of release 1.1's published
+2.781, 1.799 and 1.256 ns at the slow, typical and fast corners. The
+smaller tree grows 2.43 times from the fast to the slow corner, and every
+cell of the kit 2.0 to 2.4 times, so a trunk of cells cannot do it (run
+`release8`: 2.865, 1.778 and 1.181 ns). The trunk ECO (`make
+lowpower-trunk-eco`) delays the trunk by wire instead: it keeps the flow's
+last trunk cell on the tree's root net as built, sized to 16x, and drives it
+from one 16x buffer about 500 um out from the port, routes four candidate
+points side by side and keeps the nearest. The timing ECO then runs in two
+rounds (`make lowpower-eco`).
+
+@@LP_RESULT@@
 
 Open items of release 1.2:
 
-- Release 1.2 is not signed off: development run `lp4`, the layout with
-  release 1.1's pins, has been through the trunk ECO and the timing ECO,
-  but not through the sign-off command, and `runs/signoff.csv` has no
-  rows for `chehalis_gzc_lowpower`, so its `record` check cannot pass until
-  a development run records them. No release run has been made.
-- The mean `clk` arrival must lie within 50 ps of release 1.1's published
-  2.781, 1.799 and 1.256 ns at the slow, typical and fast corners. A trunk
-  of cells cannot do it: the smaller tree grows 2.43 times from the fast to
-  the slow corner, release 1.1's 2.21 times, and every cell of the kit 2.0
-  to 2.4 times (run `release8`: 2.865, 1.778 and 1.181 ns at sign-off). The
-  trunk ECO delays it by wire instead, with one 16x buffer about 1,100 um
-  from the port, and routes four candidate points and keeps the best, since
-  the router's choice of layers scatters single points by tens of ps. On
-  run `lp4` it kept a point at 2.797, 1.796 and 1.231 ns (25 ps to spare),
-  on the project's extraction before the timing ECO; `make
-  lowpower-clock-check` has not yet run on a signed-off database
-  (`runs/lowpower.rst`). That point also moved the tree's first branch
-  point, which most likely (by reasoning; the paths were not read)
-  unbalanced the gated and ungated registers: -0.275 ns of
-  setup and -0.080 ns of hold before the timing ECO. The timing ECO
-  routed clean, and the flow's own final report, optimistic at the slow
-  corner, read +0.03 ns of setup; the sign-off has not run on it. The trunk ECO should keep the tree's root net as built, with
-  a second buffer back at the old trunk's place.
-- The SRAM taps should be 0.4 to 0.6 ns ahead of the mean arrival at the
-  slow corner. On run `lp4` after the trunk ECO they are 0.276 to
-  0.608 ns: lane 1's upper SRAM is 0.124 ns short of the window (the
-  sign-off's hold check on its inputs has not run on this layout yet), and
-  two lower SRAMs are 7 and 8 ps past it (run `release8`: 0.446 to 0.617 ns).
-- The `ring_clk` registers' mean arrival is 47 to 83 ps ahead of release
-  1.1's published 0.994, 0.659 and 0.468 ns (run `lp4` after the trunk ECO:
-  0.911, 0.599 and 0.421 ns). The plan sets no bar for the ring, and the
-  trunk ECO leaves it as it is.
-- The placed design fills 57.0% of the free rows in run `lp4` (57.3% in
-  run `lp2`), over the floorplan check's window of 52 +- 5% (`make lowpower-floorplan-check`
-  fails; CI leaves it out). The routed layout meets every other floorplan
-  target.
-- The clock network has 2,414 buffers (0.0459 mm2, run `release8`), over
-  the planned 2,200 cells though within the planned 0.07 mm2, since the
-  tree builder splits gated trees down to four registers a leaf.
+@@LP_OPEN@@
+- The placed design fills 57.0% of the free rows (runs `lp4` and `lp5`),
+  over the floorplan check's window of 52 +- 5% (`make
+  lowpower-floorplan-check` fails; CI leaves it out). The routed layout
+  meets every other floorplan target.
+- The clock network has 2,410 buffers (run `lp5`, 1,243 4x, 1,148 8x and
+  19 16x, beside 212 clock gates), over the planned 2,200 cells though
+  within the planned 0.07 mm2, since the tree builder splits gated trees
+  down to four registers a leaf.
 - The plan asks for a bound on the hold buffers from the causes in the
   first clock tree run's report. No bound has been set: the counts are
   recorded (run `lp1`: 1,683 after the tree, 1,216 of them on scan data
-  inputs between neighbouring flops under different leaves; run
-  `release8`: 2,162 in the signed-off layout, against release 1.1's 3,001;
-  run `lp4`: 1,803 after the tree and 350 at global routing).
+  inputs between neighbouring flops under different leaves; run `release8`:
+  2,162 in the signed-off layout, against release 1.1's 3,001; run `lp5`:
+  2,156 in its final layout).
+- The `ring_clk` registers' mean arrival is 47 to 83 ps ahead of release
+  1.1's published 0.994, 0.659 and 0.468 ns (run `lp5`: 0.911, 0.599 and
+  0.421 ns). The plan sets no bar for the ring, and the trunk ECO leaves it
+  as it is.
 
 Release 1.1 is commit `2084053`. It adds the `saturated_lanes` status field
 (bits 54:51, one flag per lane that is set when a histogram bin clipped at
