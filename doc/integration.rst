@@ -148,32 +148,29 @@ Release 1.2, in development
 ---------------------------
 
 Release 1.2 is a new layout of release 1.1's function that draws less
-power and area. It is not signed off yet, and the figures below are from
-development runs (``runs/lowpower.rst``). It keeps release 1.1's ports,
-pins and their order, outline, macro places, supply grid, clock periods and
-status word, so the block drops into the same place on the die. The pins
-are placed from release 1.1's database (``lowpower/pins.tcl``) since run
-``release8``, whose release 1.2 layout had them in other slots on the same
-edges and is not one to take.
+power and area. Its development run ``lp5`` is signed off with
+``signoff/chehalis_gzc_lowpower.toml`` (``runs/lowpower.rst``), and no
+release run has been made of it yet. It keeps release 1.1's ports, pins and
+their order, outline, macro places, supply grid, clock periods and status
+word, so the block drops into the same place on the die, and the sign-off
+command's frozen check holds its pins and outline to release 1.1's
+database. It does not carry the repair release's mends.
 
 - The mean ``clk`` register arrival, which you clock the front end and the
-  DSP registers by, must stay within 50 ps of release 1.1's 2.781, 1.799
-  and 1.256 ns at the slow, typical and fast corners. Release 1.2's smaller
-  tree reached 2.865, 1.778 and 1.181 ns with a trunk of buffers (run
-  ``release8``, sign-off), and 2.797, 1.796 and 1.231 ns with the trunk
-  delayed by wire on the layout with release 1.1's pins (run ``lp4``, the
-  project's extraction before its timing ECO). The figures of the layout
-  that is signed off will be given here; until then, check your hold at the
-  fast corner against the earlier arrival.
-- ``ring_clk`` registers were clocked 0.911, 0.599 and 0.421 ns after the
-  pin in run ``lp4``, 47 to 83 ps before release 1.1's, which the ring's
-  22 ns budgets absorb.
+  DSP registers by, is 2.808, 1.792 and 1.218 ns at the slow, typical and
+  fast corners, within 50 ps of release 1.1's 2.781, 1.799 and 1.256 ns.
+  The trunk is delayed by wire, so the ``clk`` net from the pin runs about
+  800 um of wire to its first buffer at (955, 461) um.
+- ``ring_clk`` registers are clocked 0.911, 0.599 and 0.421 ns after the
+  pin, 47 to 83 ps before release 1.1's, which the ring's 22 ns budgets
+  absorb.
 
-Power at the workload on run ``release8``'s release 1.2 layout, which
-differs from the layout to release in its pins, was 42.31 mW at the typical corner: 11.62 mW in the clock
-network, 13.39 mW in the ten SRAMs, 13.39 mW in the flops and 3.90 mW in
-logic, against 66.84 mW for release 1.1. Its setup slack was +0.154 ns at
-the slow corner and its hold slack +0.030 ns at the fast corner.
+Power at the workload is 42.33 mW at the typical corner: 11.64 mW in the
+clock network, 13.39 mW in the ten SRAMs, 13.42 mW in the flops and
+3.88 mW in logic, against 66.84 mW for release 1.1, with 1.1697 mm2 of cell
+area. Setup slack is +0.100 ns at the slow corner and hold slack +0.040 ns
+at the fast corner. The hand-off views are written by ``make
+lowpower-views`` into ``build/views_lowpower``.
 
 Pins
 ----

@@ -451,14 +451,14 @@ the kit's deck is in the run record.
      - ``64c0e97``; release 1.0 passed; release 1.2 failed ``frozen`` (pins) and ``record``; release 1.1 run again after an out-of-memory kill
    * - ``lp5``
      - GDS, trunk ECO (two sets of four points), timing ECO in two rounds, sign-off
-     - @@LPWNS@@
+     - +0.100
      - 0
-     - @@LPHOLD@@
+     - +0.040
      - 0
      - 0 router markers
-     - @@LPAREA@@
+     - 1.170
      - -
-     - release 1.2, ``031b9fa`` to ``6b6e250``; trunk kept 2.808 / 1.792 / 1.218 ns
+     - release 1.2, ``031b9fa`` to ``6b6e250`` and the two-round ECO; ``SIGNOFF PASS``, trunk 2.808 / 1.792 / 1.218 ns
    * - ``rep1``
      - GDS, timing ECO, sign-off
      - +0.032

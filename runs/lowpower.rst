@@ -669,3 +669,67 @@ rerouted 24 nets, with no router violation. Its own reading after the
 repair, -0.193 ns, carries the old net's wire on the gate's side of the
 new buffer, so it is not a figure of the routed result; the sign-off
 command's is given below.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/chehalis_gzc_lowpower.toml --record`` on the second
+round's database:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed, 3362 s
+   PASS  goals        9 of 9 items passed
+   SIGNOFF PASS chehalis_gzc_lowpower: 31 passed; not applicable: rebuilt, levels, record
+
+.. list-table:: Sign-off figures, release 1.1 (run ``release7``) and run ``lp5``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ``lp5``
+   * - Power at the workload (mW)
+     - 66.84
+     - 42.33
+   * - Clock network / SRAMs / flops / logic (mW)
+     - 26.1 / 23.3 / 13.5 / 3.8
+     - 11.64 / 13.39 / 13.42 / 3.88
+   * - Cell area (mm2)
+     - 1.2814
+     - 1.1697
+   * - Setup slack, slow / typical / fast (ns)
+     - +0.207 / +1.849 / +2.436
+     - +0.100 / +1.793 / +2.384
+   * - Hold slack, slow / typical / fast (ns)
+     - +0.054 / +0.072 / +0.031
+     - +0.152 / +0.107 / +0.040
+   * - IR drop, worst rail
+     - 0.193%
+     - 0.078%
+   * - Clock slew, worst register pin (ps)
+     - 102.6
+     - 138.1
+   * - Mean ``clk`` arrival, slow / typical / fast (ns)
+     - 2.781 / 1.799 / 1.256
+     - 2.808 / 1.792 / 1.218
+
+``make lowpower-clock-check`` on the sign-off's parasitics:
+
+.. code-block:: text
+
+   check_clock_mean: clk slow: 2.808 ns against 2.781 ns, +27 ps (ok, 50 ps allowed)
+   check_clock_mean: clk typ: 1.792 ns against 1.799 ns, -7 ps (ok, 50 ps allowed)
+   check_clock_mean: clk fast: 1.218 ns against 1.256 ns, -38 ps (ok, 50 ps allowed)
+   check_clock_mean: PASS
+
+The SRAM taps are 0.434 to 0.582 ns ahead of the mean at the slow corner,
+and 44 SRAM inputs lie behind the 2,156 hold buffers. The other own checks
+passed and failed on their bad inputs: scan shift through 8 chains of
+10,602 flops, the four-state reset check, the floorplan check on the routed
+layout, the nested clock gate check, the grid current and the
+withdrawn-shape check. The floorplan check on the placed design still
+fails at 57.0% of the free rows (see Open items). No release run has been
+made of this layout.

@@ -16,6 +16,23 @@ chehalis_gzc-eco,setup_slack_ns,0.206543
 chehalis_gzc-eco,synth_cells,58326
 chehalis_gzc-eco,timed_endpoints,49498
 chehalis_gzc-eco,wire_length_um,4.06417e+06
+chehalis_gzc_lowpower,bench_hits_per_kcycle,2000
+chehalis_gzc_lowpower,bench_turnaround_first_cycles,18
+chehalis_gzc_lowpower,bench_turnaround_last_cycles,266
+chehalis_gzc_lowpower,cell_area_um2,1.16968e+06
+chehalis_gzc_lowpower,core_area_um2,2.71725e+06
+chehalis_gzc_lowpower,die_area_um2,2.78923e+06
+chehalis_gzc_lowpower,die_aspect,1.24483
+chehalis_gzc_lowpower,excepted_endpoints,6144
+chehalis_gzc_lowpower,exceptions,10
+chehalis_gzc_lowpower,hold_slack_ns,0.040007
+chehalis_gzc_lowpower,max_delays_ns,7.352
+chehalis_gzc_lowpower,period_ns,7.352
+chehalis_gzc_lowpower,power_mw,42.3339
+chehalis_gzc_lowpower,setup_slack_ns,0.099794
+chehalis_gzc_lowpower,synth_cells,58958
+chehalis_gzc_lowpower,timed_endpoints,49815
+chehalis_gzc_lowpower,wire_length_um,4.033e+06
 chehalis_gzc_repair,bench_hits_per_kcycle,2000
 chehalis_gzc_repair,bench_turnaround_first_cycles,18
 chehalis_gzc_repair,bench_turnaround_last_cycles,266

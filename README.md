@@ -100,11 +100,34 @@ from one 16x buffer about 500 um out from the port, routes four candidate
 points side by side and keeps the nearest. The timing ECO then runs in two
 rounds (`make lowpower-eco`).
 
-@@LP_RESULT@@
+Development run `lp5` (sources of commit `031b9fa`, flow and ECO stages of
+`6b6e250` and later, `runs/lowpower.rst`) gave `SIGNOFF PASS
+chehalis_gzc_lowpower: 31 passed`, with its figures recorded in
+`runs/signoff.csv`, and every own check passed and failed on its bad
+input, `make lowpower-clock-check` among them. No release run (`make
+signoff` on a clean clone, then `--release`) has been made of it yet.
+
+| Target | Goal | Measured, run `lp5` | Release 1.1 |
+| --- | --- | --- | --- |
+| Power at the workload, typical corner | at most 55 mW | 42.33 mW | 66.84 mW |
+| Clock network power | at most 16 mW | 11.64 mW | 26.1 mW |
+| Cell area | at most 1.2 mm2 | 1.1697 mm2 | 1.2814 mm2 |
+| Mean `clk` arrival, slow / typical / fast | within 50 ps of 2.781 / 1.799 / 1.256 ns | 2.808 / 1.792 / 1.218 ns (+27, -7, -38 ps) | 2.781 / 1.799 / 1.256 ns |
+| SRAM taps ahead of the mean, slow corner | 0.4 to 0.6 ns | 0.434 to 0.582 ns | |
+| Setup slack, slow / typical / fast | met | +0.100 / +1.793 / +2.384 ns | +0.207 / +1.849 / +2.436 ns |
+| Hold slack, slow / typical / fast | met | +0.152 / +0.107 / +0.040 ns | +0.054 / +0.072 / +0.031 ns |
+| Slew, capacitance, fanout, clock slew | within limits | none over; clock slew 138.1 ps (150 allowed) | 102.6 ps |
+| Static IR drop per rail | at most 3% | 0.078% | 0.19% |
+| DRC and LVS | clean | clean, with the kit's main and extra rules; density not checked | clean |
+| Ports, pins, pin order, outline | release 1.1's | 0 changes (frozen check) | |
+
+The power split at the workload is 11.64 mW in the clock network, 13.39 mW
+in the ten SRAMs, 13.42 mW in the flops and 3.88 mW in logic. The measured
+figures are the sign-off command's, the arrivals and taps those of `make
+lowpower-clock-check` on the sign-off's parasitics.
 
 Open items of release 1.2:
 
-@@LP_OPEN@@
 - The placed design fills 57.0% of the free rows (runs `lp4` and `lp5`),
   over the floorplan check's window of 52 +- 5% (`make
   lowpower-floorplan-check` fails; CI leaves it out). The routed layout
@@ -379,8 +402,8 @@ withdrawn-shape check, and the views in `build/views_saturation` with their
 read-backs). It also builds release 1.2 beside release 1.0, with its own
 flow variant (`make lowpower-finish`), its trunk ECO (`make
 lowpower-trunk-eco`, four candidate points for the `clk` trunk routed side
-by side at 4 threads each, the best kept) and its timing ECO stage (`make
-lowpower-eco`), and runs `signoff run signoff/chehalis_gzc_lowpower.toml` on that ECO's
+by side at 4 threads each, the best kept) and its timing ECO stage in two
+rounds (`make lowpower-eco`), and runs `signoff run signoff/chehalis_gzc_lowpower.toml` on that ECO's
 result with its own checks (`make lowpower-signoff-checks`: the mean clock
 arrival at the slow, typical and fast corners against release 1.1's
 published figures, grid current, scan shift, the four-state check, the
