@@ -729,7 +729,8 @@ The SRAM taps are 0.434 to 0.582 ns ahead of the mean at the slow corner,
 and 44 SRAM inputs lie behind the 2,156 hold buffers. The other own checks
 passed and failed on their bad inputs: scan shift through 8 chains of
 10,602 flops, the four-state reset check, the floorplan check on the routed
-layout, the nested clock gate check, the grid current and the
-withdrawn-shape check. The floorplan check on the placed design still
+layout, the nested clock gate check, the grid current, the
+withdrawn-shape check and the views with their read-backs. The floorplan
+check on the placed design still
 fails at 57.0% of the free rows (see Open items). No release run has been
 made of this layout.
